@@ -1,0 +1,409 @@
+.. ====================================================================
+.. specification.rst
+.. Compare engine specification
+.. ====================================================================
+
+==========================================
+Compare engine specification
+==========================================
+
+1. Design
+=========
+
+The compare engine is one channel of a patterned-wafer inspection image
+processor. It takes 8-bit pixels, four per cycle, on a valid/ready stream
+at 127.5 MHz (clk_pix), and compares every pixel with eight reference
+copies of itself taken one to four repeat pitches ahead and behind. The
+median of the eight references is subtracted from the pixel, and the
+magnitude of the difference is compared with a threshold that the region
+map gives for the pixel's position in the repeat cell. Hits leave as
+64-bit candidate records on a second valid/ready stream. An AHB-Lite
+target on clk_fab (100 MHz, asynchronous) loads the pitch, the
+interpolation coefficients and the region map.
+
+The block is implemented flat as one level, ``compare_engine``, on IHP
+SG13G2 with 11 SRAM macros. The sustained rate is 4 pixels per cycle
+(510 Mpixel/s). Every record leaves a constant 15 cycles after the pixel
+four pitches ahead enters, at every pitch (section 4).
+
+The parameter ``TAPS`` sets the interpolation kernel length. It takes
+the even values 2, 4 and 6. The design is built at ``TAPS = 4``.
+
+2. Pixel stream and references
+==============================
+
+2.1 Input words
+---------------
+
+Input word w (w = 0, 1, 2, ... counted from the first transfer of a run)
+carries pixels 4w to 4w + 3, pixel 4w + j in bits 8j + 7 to 8j. Pixel
+indices count from the first pixel of the run.
+
+2.2 Pitch
+---------
+
+The pitch P is programmed in 1/64 pixel as the integer code Pq, with
+P = Pq/64 and 4096 <= Pq <= 130560 (64.0 to 2040.0 pixels). A write of a
+code outside that range is refused with an ERROR response.
+
+2.3 Taps
+--------
+
+For the pixel under test n, tap k (k = 0 to 8) carries the reference at
+position x_k = n + (4 - k)P. Tap 4 is the pixel under test itself. The
+other eight are the reference taps. All arithmetic below is exact in
+1/64 pixel, and floor rounds towards minus infinity.
+
+Table 1 defines each tap's derived values, with m_k = (4 - k)Pq.
+
+=================  ==========================================  =========
+Value              Definition                                  Range
+=================  ==========================================  =========
+Integer part       i_k = floor(m_k / 64)                       signed
+Phase              phi_k = m_k mod 64 (1/64 pixel)             0 to 63
+Lag behind tap 0   G_k = floor(4Pq / 64) - i_k                 0 to 16320
+Alignment offset   D = 4 - TAPS/2                              1 to 3
+Shifted lag        H_k = G_k + D                               D to 16323
+Word delay         q_k = floor(H_k / 4)                        0 to 4080
+Lane shift         r_k = H_k mod 4                             0 to 3
+Segment delay      d_k = q_k - q_(k-1), for k = 1 to 8         16 to 510
+=================  ==========================================  =========
+
+Taking the integer lag and the phase from the same product m_k keeps
+every reference on its position when the fractions wrap. The offset D
+moves every tap back by the same amount, so the records can be grouped
+by the pixel four pitches ahead (section 4.1).
+
+2.4 Kernel
+----------
+
+The kernel of tap k for pixel n reads the TAPS samples
+s_i = floor(x_k) - TAPS/2 + 1 + i, for i = 0 to TAPS - 1 (oldest first),
+so the interpolation point lies between samples TAPS/2 - 1 and TAPS/2.
+Software loads a coefficient set for each reference tap, computed for
+that tap's phase phi_k. Coefficients are signed 10-bit, with 1.0 = 256.
+
+The reference value is unsigned 8.2 fixed point::
+
+    acc   = sum over i of c_k[i] * pixel[s_i]
+    ref_k = min(max((acc + 32) >> 6, 0), 1023)
+
+The shift is arithmetic. Tap 4 has no kernel. Its value is pixel n.
+
+2.5 Median, difference and threshold
+------------------------------------
+
+The eight reference values of a pixel are ranked. With m4 and m5 the
+4th and 5th smallest, the median in 1/8 grey level is
+``med8 = m4 + m5``, and::
+
+    diff8 = 8 * pixel[n] - med8                (signed, -2047 to 2040)
+    hit   = valid and (|diff8| >= 8 * threshold)
+    diff  = (diff8 + 4) >> 3                   (signed 9-bit, -256 to 255)
+
+The shift is arithmetic. The range of diff fits 9 bits, so no
+saturation is applied. A threshold of 0 makes every valid pixel a hit.
+
+2.6 Region map position
+-----------------------
+
+The position of pixel n in the repeat cell is floor(n mod P), counted
+from the run's first pixel. In 1/64 pixel this is
+``pos64(n) = (64 n) mod Pq`` and the position is floor(pos64/64). The
+counter keeps the 1/64 remainder at every wrap, so it never drifts from
+the pattern at a fractional pitch. The cell holds ceil(P) positions at
+most (2040).
+
+The threshold of position p is byte (p mod 4) of map entry floor(p/4),
+byte 0 in bits 7 to 0.
+
+2.7 Valid pixels
+----------------
+
+A pixel produces a hit only if it is valid:
+
+- Warm-up. The oldest sample of its -4 reference lies in the run:
+  floor(n - 4P) - TAPS/2 + 1 >= 0.
+- Drain. The input word that carries pixel a + 4 has been transferred
+  in the run, with a = n + floor(4P) the pixel four pitches ahead.
+
+Records never depend on input from before the run's start, so two runs
+back to back are independent.
+
+3. Candidate records
+====================
+
+A record is written for each output group (section 4.1) that has at
+least one hit. Table 2 gives its fields.
+
+========  =======  ============================================================
+Bits      Field    Contents
+========  =======  ============================================================
+23:0      INDEX    Pixel index n of lane 0, modulo 2^24
+27:24     HIT      Hit mask, bit j for lane j
+36:28     DIFF0    diff of lane 0, signed 9-bit
+45:37     DIFF1    diff of lane 1
+54:46     DIFF2    diff of lane 2
+63:55     DIFF3    diff of lane 3
+========  =======  ============================================================
+
+A lane that is not valid has HIT = 0 and DIFF = 0. A valid lane carries
+its DIFF whether or not it is a hit.
+
+Records leave in order. None is ever dropped: the input ready falls
+before the candidate FIFO can overflow (section 6.3).
+
+4. Pipeline and latency
+=======================
+
+4.1 Output groups
+-----------------
+
+Output group g holds the four pixels whose pixels four pitches ahead are
+a = 4(g - 1) + j, j = 0 to 3, so lane j is pixel n = 4(g - 1) + j -
+floor(4P). Every sample that the group reads has arrived once input word
+g (which carries pixel a + 4 of every lane) has been transferred. Group
+g is formed when word g enters, for every word of the run, and flows
+through a fixed pipeline.
+
+4.2 Stages
+----------
+
+Table 3 counts clock edges from the input transfer of word g. Stages
+after the tap windows advance every cycle with a valid bit. Only the
+line segments and the tap windows advance on input transfers.
+
+=====  ==============================================================
+Edge   Stage
+=====  ==============================================================
+0      Entry register captures word g at the west edge
+1      Tap windows (tap 0 from the entry register, taps 1 to 8 from
+       the segments), three words each
+2      Aligner output, TAPS samples per lane per tap
+3-5    Interpolator, three stages
+6      Transport register at the sorter input
+7-9    Median sorter, three stages of two compare-exchange levels
+10     Median of the middle pair, difference from the pixel under test
+11     Magnitude, threshold compare, hit mask
+12     Record assembled
+13     Output register at the east edge (FIFO bypassed when empty)
+14     Output transfer
+=====  ==============================================================
+
+4.3 Latency
+-----------
+
+With cand_ready high, every record leaves exactly 14 cycles after the
+input transfer of word g. At full rate word g follows word g - 1, which
+carries the pixel four pitches ahead of every lane, in the next cycle, so
+each result leaves exactly 15 cycles after the pixel four pitches ahead
+enters. The figure holds at every pitch and every lane, because the
+segment delays absorb every internal stage of the segments and the
+offset D places every lane's samples within word g.
+
+The bench measures both. Every record must leave 14 cycles after word g
+enters, and every record whose words g - 1 and g entered in consecutive
+cycles must leave 15 cycles after word g - 1. It prints the second as
+``FIGURE latency_cycles``.
+
+5. Units
+========
+
+Data flows through the units in the order of Table 4. Each unit is one
+module in one file.
+
+======================  ======  =========  ==========================================
+Unit                    Copies  Clock      Function
+======================  ======  =========  ==========================================
+pixel_input             1       clk_pix    Entry register, registered ready
+line_segment            8       clk_pix    Word delay d_k on one 256x64 SRAM
+tap_aligner             9       clk_pix    Three-word window, lane shift r_k
+interpolator_bank       8       clk_pix    Four lanes of a TAPS-tap kernel
+median_sorter           4       clk_pix    Ranks eight references, m4 + m5
+defect_compare          1       clk_pix    Difference, magnitude, threshold, four lanes
+region_map              1       clk_pix    512x32 SRAM of thresholds, position counter
+candidate_packer        1       clk_pix    Record assembly
+candidate_fifo          1       clk_pix    256 records on two 256x32 two-port SRAMs
+tap_setup               1       clk_pix    Derives q_k, r_k, d_k and the warm-up bound
+run_control             1       clk_pix    Run state, counters, input credit
+ahb_target              1       clk_fab    AHB-Lite target
+config_registers        1       clk_fab    Pitch and coefficient registers
+config_sync             1       both       Apply and map-access handshakes
+status_sync             1       both       Status synchronizers
+======================  ======  =========  ==========================================
+
+5.1 Line segment
+----------------
+
+Segment k delays the word stream of tap k - 1 by d_k words, and advances
+only on input transfers. When its input holds word i of that stream,
+its output holds word i - d_k. It keeps the words in one
+RM_IHPSG13_1P_256x64_c2_bm_bist, two words per entry. A gathered pair
+is written on even cycles and the pair needed next is read on odd
+cycles. With input bubbles a write waits for a full pair, and reads are
+prefetched one pair ahead. Gather, write, read, capture and scatter
+take at most 8 words, so the shortest delay of 16 words leaves 8 words
+in the SRAM and the longest leaves 502 (251 entries of 256).
+
+5.2 Interpolator kernel
+-----------------------
+
+The kernel is built as multiply-add. Each of the four lanes of a bank
+multiplies its TAPS samples by the bank's run-constant coefficients and
+adds the products in a tree over three stages. The choice rests on trial
+synthesis of one bank, recorded in Table 5 (runs/ names the run).
+
+Table 5 is completed from the trial synthesis of one bank.
+
+6. Control
+==========
+
+6.1 Configuration and apply
+---------------------------
+
+Software writes the pitch and the coefficients into the fabric-side
+registers and then writes APPLY. The apply request crosses to the pixel
+domain, which accepts it only while the engine is idle (no run active,
+draining or pending) and out of reset. An accepted apply copies the
+fabric-side registers into the pixel domain's applied set, and tap_setup
+then derives q_k, r_k and d_k in a few tens of cycles. The engine is
+configured once that is done. A pixel reset clears the configured
+state, so software must apply again after it.
+
+6.2 Runs
+--------
+
+run_enable is a level. Table 6 gives the run states.
+
+========  ===================================================================
+State     Behaviour
+========  ===================================================================
+IDLE      run_busy low. Leaves for START when run_enable is high, the engine
+          is configured and no apply or map request is pending.
+START     Clears the pixel index, the position counter and the warm-up count,
+          and loads the entry-0 threshold register from map entry 0.
+RUN       pix_in_ready follows the input credit. Leaves for DRAIN when
+          run_enable is seen low.
+DRAIN     pix_in_ready low. Waits until no group is in the pipeline and the
+          FIFO and the output register are empty, then returns to IDLE.
+========  ===================================================================
+
+run_busy is high in START, RUN and DRAIN. pix_in_ready is high only in
+RUN. A word offered while pix_in_ready is still high is accepted and
+processed.
+
+6.3 Input credit
+----------------
+
+pix_in_ready comes from a register. It is high in RUN only while the
+FIFO's free entries exceed the groups in flight between the entry
+register and the FIFO plus the two cycles of the ready path, so that no
+record can find the FIFO full.
+
+6.4 Region map access
+---------------------
+
+A map read or write from AHB crosses to the pixel domain, which accepts
+it only while the engine is idle and out of reset. The write or read is
+committed only after the synchronized request has stayed high for two
+more clk_pix edges after its capture, so a fabric reset during the
+handshake cancels it. The entry-0 register is loaded from the SRAM at
+every run start, so a map written after apply is always used.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+Table 7 lists the clocks, which are asynchronous to each other.
+
+=======  =========  ===========  =================  ===========
+Clock    Period     Period       Setup uncertainty  Hold
+         func (ns)  shift (ns)   func / shift (ns)  (ns)
+=======  =========  ===========  =================  ===========
+clk_pix  7.843      40           0.235 / 1.2        0.05
+clk_fab  10.0       40           0.300 / 1.2        0.05
+=======  =========  ===========  =================  ===========
+
+The modes are func (test_mode = 0, scan_en = 0) and shift (test_mode =
+1, scan_en free). Shift mode times shift and capture at 25 MHz,
+including the fall of scan_en before a capture edge.
+
+7.2 Resets
+----------
+
+Each domain has its own reset, rst_pix_n and rst_fab_n, asserted low.
+Each must be held for at least 8 clk_fab cycles (80 ns), which covers its
+own synchronizer, the other domain's view of it and every handshake.
+
+- rst_pix_n is asserted asynchronously and released through a two-stage
+  synchronizer in clk_pix. The map SRAM's drive registers and the
+  control that feeds them take a second copy whose assertion is
+  synchronized as well, so a reset never reaches their inputs part-way
+  through an access. In test mode both synchronizers are bypassed.
+- rst_fab_n is asserted asynchronously and released synchronously to
+  clk_fab by the fabric's reset controller, so the AHB target takes a
+  transfer in the first cycle after the release.
+
+Table 8 gives what each reset does alone.
+
+==========  ====================================================================
+Reset       Effect
+==========  ====================================================================
+rst_pix_n   Clears the pixel domain, empties the FIFO, drops pix_in_ready,
+            cand_valid and run_busy asynchronously, and clears the configured
+            state. The fabric registers keep their values. Map accesses and
+            apply end with ERROR while the pixel domain is in reset.
+rst_fab_n   Clears the register file and the AHB target. A run in progress
+            continues on its applied configuration. A request in its
+            handshake is cancelled unless already committed.
+==========  ====================================================================
+
+The crossing holding registers (applied configuration, map address,
+write data and read data) have no reset. The SRAM drive registers are
+cleared synchronously. The synchronized busy status resets to 1 on the
+fabric side.
+
+7.3 Crossings
+-------------
+
+Table 9 lists every crossing.
+
+========================  ===========  ==============================================
+Crossing                  Direction    Scheme
+========================  ===========  ==============================================
+Apply request             fab to pix   Two-stage synchronizer, four-phase handshake
+Map request               fab to pix   Two-stage synchronizer, four-phase handshake
+Configuration, map data   fab to pix   Qualified by the synchronized request
+Acknowledge               pix to fab   Two-stage synchronizer
+Accepted bit, read data   pix to fab   Qualified by the synchronized acknowledge
+Busy, configured, reset   pix to fab   Two-stage synchronizers
+========================  ===========  ==============================================
+
+Each crossing path is bounded by set_max_delay at one clk_pix period
+(7.843 ns). A request that no acknowledge answers within 256 clk_fab
+cycles ends with ERROR, so the bus never hangs on a stopped pixel clock.
+
+8. Memories
+===========
+
+Table 10 is the complete memory set. The build takes only these macros
+from the kit, so an instance of a withdrawn macro (the two-port 512x32
+and 1024x32) fails to link.
+
+==============================  ==============================  =================  ====================  =================
+Instance                        Macro                           Size (um)          Contents              Bits used
+==============================  ==============================  =================  ====================  =================
+u_segment[1..8].u_ram           RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78    Two words per entry   64 x up to 252
+u_region_map.u_ram              RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34    Four thresholds       32 x up to 510
+u_candidate_fifo.u_ram_low      RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97    Record bits 31:0      32 x 256
+u_candidate_fifo.u_ram_high     RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97    Record bits 63:32     32 x 256
+==============================  ==============================  =================  ====================  =================
+
+Every SRAM sits behind a wrapper, with its BIST inputs tied inactive, its
+bit mask enabled and its delay pins tied to 1. Every read data pin is
+captured by a register placed at the pin, with no logic between. The
+two-port FIFO macros have no conflict handling, so an entry is free only
+from the cycle after it is read, and no entry is read and written in the
+same cycle.
