@@ -97,7 +97,7 @@ The eight reference values of a pixel are ranked. With m4 and m5 the
 4th and 5th smallest, the median in 1/8 grey level is
 ``med8 = m4 + m5``, and::
 
-    diff8 = 8 * pixel[n] - med8                (signed, -2047 to 2040)
+    diff8 = 8 * pixel[n] - med8                (signed, -2046 to 2040)
     hit   = valid and (|diff8| >= 8 * threshold)
     diff  = (diff8 + 4) >> 3                   (signed 9-bit, -256 to 255)
 
