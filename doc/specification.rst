@@ -251,9 +251,22 @@ in the SRAM and the longest leaves 502 (251 entries of 256).
 The kernel is built as multiply-add. Each of the four lanes of a bank
 multiplies its TAPS samples by the bank's run-constant coefficients and
 adds the products in a tree over three stages. The choice rests on trial
-synthesis of one bank, recorded in Table 5 (runs/ names the run).
+synthesis of one bank at the slow corner, given in Table 5 (run
+interpolator_trial). Paged distributed arithmetic must look up all eight
+bit planes of every lane in each cycle, which costs more than the
+multipliers.
 
-Table 5 is completed from the trial synthesis of one bank.
+Table 5 gives the figures of one bank.
+
+=====================  ====  =======  ==========  ===========
+Kernel                 TAPS  Cells    Area (um2)  Slack (ns)
+=====================  ====  =======  ==========  ===========
+Multiply-add           2     3,163    36,489      0.10
+Multiply-add           4     6,371    71,625      0.003
+Multiply-add           6     9,627    106,388     0.02
+Distributed, pages     4     8,421    101,397     0.09
+Distributed, pages     6     33,186   369,830     0.11
+=====================  ====  =======  ==========  ===========
 
 6. Control
 ==========
