@@ -281,8 +281,8 @@ module region_map (
 
   assign stream_busy = (|advance_delay) || (|lookup_valid) || (|load_delay) || advance;
 
-  map_access_idle: assert property (@(posedge clk) disable iff (ram_clear) !(map_commit && stream_busy));
-  start_in_cell: assert property (@(posedge clk) disable iff (ram_clear) load_entry0 |-> (start_pos < pitch));
-  entry_load_idle: assert property (@(posedge clk) disable iff (ram_clear) !(load_entry0 && ((|advance_delay) || (|lookup_valid))));
+  map_access_idle: assert property (@(posedge clk) disable iff (ram_clear || !rst_n) !(map_commit && stream_busy));
+  start_in_cell: assert property (@(posedge clk) disable iff (ram_clear || !rst_n) load_entry0 |-> (start_pos < pitch));
+  entry_load_idle: assert property (@(posedge clk) disable iff (ram_clear || !rst_n) !(load_entry0 && ((|advance_delay) || (|lookup_valid))));
 
 endmodule
