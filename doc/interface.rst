@@ -84,12 +84,13 @@ Access                                  Condition                        Respons
 ======================================  ===============================  ========
 Write PITCH                             Pq outside 4096 to 130560        ERROR
 Write PITCH or COEF                     BUSY reads 1                     ERROR
-Write PITCH or COEF                     otherwise                        OKAY, zero wait
+Write PITCH                             otherwise                        OKAY, one wait
+Write COEF                              otherwise                        OKAY, zero wait
 Read PITCH, COEF, STATUS, INFO          always                           OKAY, zero wait
 Write STATUS or INFO                    always                           ERROR
 Write CONTROL with APPLY = 1            accepted by the pixel domain     OKAY
 Write CONTROL with APPLY = 1            refused, in reset or time-out    ERROR
-Write CONTROL with APPLY = 0            always                           OKAY
+Write CONTROL with APPLY = 0            always                           OKAY, one wait
 Read or write MAP                       accepted by the pixel domain     OKAY
 Read or write MAP                       refused, in reset or time-out    ERROR
 ======================================  ===============================  ========
@@ -98,8 +99,18 @@ An apply or a map access holds hreadyout low while it crosses to the
 pixel domain and back, typically 8 to 12 clk_fab cycles. The pixel
 domain refuses it while a run is in START, RUN or DRAIN. The fabric ends
 it with ERROR at once while PIX_RESET reads 1, and after 256 clk_fab
-cycles without an acknowledge. A refused or failed map write changes no
-entry, and a refused apply leaves the applied configuration as it was.
+cycles without an acknowledge. After a time-out every apply and map
+access ends with ERROR at once until PIX_RESET has read 1, because a
+pixel clock that restarts without a reset could still answer the old
+request. A refused map write changes no entry, and a refused apply
+leaves the applied configuration as it was.
+
+PITCH and CONTROL writes take one wait state, because the range check
+and the APPLY bit need the write data of the data phase and hresp is
+registered. An apply request also takes a copy of the pitch and the
+coefficients at its start (holding registers without reset), so a fabric
+reset in the last cycles of the handshake cannot hand a cleared register
+file to the pixel domain.
 
 4. Requests that meet
 =====================
@@ -119,6 +130,9 @@ Configuration write during a run               ERROR once BUSY reads 1. A write 
                                                only the fabric register, never the running
                                                configuration.
 Map access or apply during a pixel reset       ERROR, and nothing changes.
+Pixel reset during a map write                 ERROR. The entry holds either its old or its new
+                                               value (a write committed just before the reset
+                                               stays), and no other entry changes.
 Fabric reset during a handshake                The request is cancelled unless it was committed. A
                                                committed apply or map write stays.
 FIFO full against new hits                     Never happens: pix_in_ready falls first (credit).

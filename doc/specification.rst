@@ -242,8 +242,10 @@ RM_IHPSG13_1P_256x64_c2_bm_bist, two words per entry. A gathered pair
 is written on even cycles and the pair needed next is read on odd
 cycles. With input bubbles a write waits for a full pair, and reads are
 prefetched one pair ahead. Gather, write, read, capture and scatter
-take at most 8 words, so the shortest delay of 16 words leaves 8 words
-in the SRAM and the longest leaves 502 (251 entries of 256).
+hold 10 words in registers, so the shortest delay of 16 words leaves 6
+words in the SRAM. The write and read pointers cycle through all 256
+entries at every delay. The segment works for every delay from 8 to 511
+words.
 
 5.2 Interpolator kernel
 -----------------------
@@ -373,8 +375,8 @@ rst_fab_n   Clears the register file and the AHB target. A run in progress
             handshake is cancelled unless already committed.
 ==========  ====================================================================
 
-The crossing holding registers (applied configuration, map address,
-write data and read data) have no reset. The SRAM drive registers are
+The crossing holding registers (the captured and the applied
+configuration, map address, write data and read data) have no reset. The SRAM drive registers are
 cleared synchronously. The synchronized busy status resets to 1 on the
 fabric side.
 
@@ -408,7 +410,7 @@ and 1024x32) fails to link.
 ==============================  ==============================  =================  ====================  =================
 Instance                        Macro                           Size (um)          Contents              Bits used
 ==============================  ==============================  =================  ====================  =================
-u_segment[1..8].u_ram           RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78    Two words per entry   64 x up to 252
+u_segment[1..8].u_ram           RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78    Two words per entry   64 x 256
 u_region_map.u_ram              RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34    Four thresholds       32 x up to 510
 u_candidate_fifo.u_ram_low      RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97    Record bits 31:0      32 x 256
 u_candidate_fifo.u_ram_high     RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97    Record bits 63:32     32 x 256
