@@ -1,0 +1,170 @@
+.. ====================================================================
+.. design_review.rst
+.. Review findings on the compare engine plan
+.. ====================================================================
+
+=====================================
+Compare engine design review
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements alone,
+and again in a second reading of both. Each
+finding below held for the plan. Table 1 gives the serious ones with the
+bench run, directed test or flow run that covers each. Bench runs are
+named by their plusargs (``+test=NAME``).
+
+.. list-table:: Table 1. Serious findings
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At P = 101.25 a tap delay taken from floor(kP) puts tap 1 one
+       pixel off (304.75 read for 303.75). Most fractional pitch codes
+       misplace some tap.
+     - Critical
+     - Lag G_k = floor(4P) - floor((4 - k)P), with the phase taken from
+       the same product (specification, section 2.3).
+     - Bench run fractional (pitches 64.015625, 64.25, 64.5, 101.25,
+       333.5, 100 + 1/64). The reference model computes each reference
+       from n + (4 - k)P directly.
+   * - R2
+     - A look-ahead constant left lane samples outside the window and
+       gave lanes 0 and 1 one cycle more latency than lanes 2 and 3.
+     - High
+     - Windows placed by the newest sample, records grouped by the word
+       that completes them.
+     - Every run with cand_ready high checks every lane of every record,
+       bubbles included (bubbles).
+   * - R3
+     - An apply or map write in the cycles before the synchronized busy
+       flag rises gets OKAY and lands mid-run.
+     - High
+     - The pixel domain accepts or refuses every request, and a run waits
+       while one is pending. Busy synchronizer resets to 1, time-out
+       after 256 cycles.
+     - Bench run race.
+   * - R4
+     - Asynchronous resets clear crossing data mid-transfer and cut an
+       SRAM write inside its hold window.
+     - High
+     - Holding registers without reset, commit two edges after capture,
+       SRAM drive registers cleared synchronously.
+     - Bench run reset_cdc.
+   * - R5
+     - West bands at 84 to 89% density against an east column at 22 to
+       27%.
+     - High
+     - East column sized by its contents, band sizes from synthesized
+       area.
+     - First placement: region densities from the floorplan script.
+   * - R6
+     - Sizing by synthesized count picks TAPS = 6, which places far over
+       105,000 cells.
+     - Medium
+     - TAPS judged on the placed count, even values only.
+     - First placement record in runs/.
+   * - R7
+     - Warm-up keyed to the reference position lets a record read input
+       from before the run.
+     - Medium
+     - No record while the oldest sample of the -4 reference precedes
+       the run start.
+     - Bench run back_to_back.
+   * - R8
+     - scan_en held constant in both modes leaves the shift-to-capture
+       change untimed.
+     - Medium
+     - Shift mode holds only test_mode.
+     - Sign-off timing in mode shift.
+
+2. Second reading
+=================
+
+Table 2 gives the cases of the second reading.
+
+.. list-table:: Table 2. Second reading
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The map position is undefined at a fractional pitch. At
+       P = 100.5 an integer cell counter drifts off the pattern.
+     - High
+     - Position floor(n mod P) from the run's first pixel, counted in
+       1/64 pixel (specification, section 2.6).
+     - Bench run map (long run at P = 100.5, every position distinct).
+   * - S2
+     - The register copy of map entry 0 goes stale when the map is
+       written after apply.
+     - Medium
+     - The register is loaded from the SRAM at every run start.
+     - Bench run map (entry 0 changed between runs without apply).
+   * - S3
+     - Latency from the pixel four pitches ahead is 14 or 15 cycles by
+       lane and pitch.
+     - High
+     - Offset D = 4 - TAPS/2 added to every lag, groups keyed to the
+       pixel four pitches ahead (specification, sections 2.3 and 4).
+     - Every run with cand_ready high (15 cycles, zero spread).
+   * - S4
+     - A pixel reset during a map write can write a different entry.
+     - High
+     - The map SRAM's drive logic takes a reset asserted synchronously.
+     - Bench run reset_cdc.
+
+3. Lesser findings
+==================
+
+Table 3 gives the lesser findings and their fixes.
+
+.. list-table:: Table 3. Lesser findings
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - No.
+     - Finding
+     - Fix
+   * - L1
+     - Latency counted to the output transfer is 14, not 13.
+     - The pipeline table ends at the output transfer.
+   * - L2
+     - One map read per cycle falls behind at a cell length that is not
+       a multiple of four.
+     - Entry 0 held in a register.
+   * - L3
+     - The two-port SRAMs have no conflict handling.
+     - An entry is free only from the cycle after its read.
+   * - L4
+     - 45% of 7.843 ns is 3.529 ns.
+     - Candidate port budget 3.53 ns.
+   * - L5
+     - 13 macro clock pins, clock-gate slew, SRAM input hold.
+     - Buffer after each gate, SRAM clocks taken early.
+   * - L6
+     - An access in the first cycle after a fabric reset meets a target
+       still in reset.
+     - Fabric reset released synchronously by the fabric.
+   * - L7
+     - A run-start pulse can be lost while the pixel domain leaves reset.
+     - run_enable is a level.
+   * - L8
+     - Leaving test mode hands each reset to a synchronizer holding shifted
+       data.
+     - Both resets asserted after test_mode falls.
+   * - L9
+     - Out-of-range pitch, index wrap, missing B_DLY, reset at the outputs.
+     - ERROR on an out-of-range pitch, index modulo 2^24, pins corrected,
+       reset behaviour in the integration notes.
