@@ -26,20 +26,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 7.843, "target_ns": 7.843},
-    {"port": "clk_fab", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_pix",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fab_n", "active": "low", "sync": true}
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "compare_engine_tb",
-    "files": ["tb/compare_engine_tb.sv"],
+    "files": [
+      "tb/compare_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=pitches +seed=2",
+      "+test=bubbles +seed=3",
+      "+test=random +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=back2back +seed=6",
+      "+test=ahb +seed=7",
+      "+test=races +seed=8",
+      "+test=resets +seed=9",
+      "+test=reset_apply +seed=10",
+      "+test=reset_map +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/compare_model.py",
@@ -49,7 +82,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
