@@ -1,0 +1,118 @@
+# ====================================================================
+# Makefile
+# Build of the compare engine
+# ====================================================================
+
+include flow/config.mk
+include tools/flow.mk
+
+TAPS ?= 4
+
+RTL_FILES ?= $(addprefix $(DESIGN_HOME)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_HOME)/design.json"))["files"]))'))
+
+RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOGS    := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+HASHES  := $(WORK_HOME)/hashes
+
+.PHONY: synth floorplan place cts route final check pictures timing FORCE
+
+synth:     $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RESULTS)/3_place.odb
+cts:       $(RESULTS)/4_cts.odb
+route:     $(RESULTS)/5_route.odb
+final:     $(RESULTS)/6_final.odb
+
+# ====================================================================
+# Content of each stage's inputs
+# ====================================================================
+
+# A stage is redone when the content of its inputs changes. Each hash
+# file is rewritten only then, so its date tells make just that. The
+# stage before is brought up to date first, and its date is not read.
+define content_hash
+	@mkdir -p $(HASHES)
+	@{ echo "$(2)"; for file in $(1); do sha256sum < $$file; done; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS = design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_NAME).v $(wildcard constraints/*.sdc) flow/config.mk \
+                   $(addprefix flow/,floorplan_size.tcl scan_swap.tcl tracks.tcl routing.tcl units.tcl macros.tcl regions.tcl pdn.tcl)
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/dont_use.tcl
+CTS_INPUTS   = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/post_cts.tcl $(wildcard constraints/*.sdc)
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/routing.tcl
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk
+
+$(HASHES)/synth.sha: FORCE
+	$(call content_hash,$(SYNTH_INPUTS),TAPS=$(TAPS))
+$(HASHES)/floorplan.sha: FORCE | $(RESULTS)/1_synth.odb
+	$(call content_hash,$(FLOORPLAN_INPUTS))
+$(HASHES)/place.sha: FORCE | $(RESULTS)/2_floorplan.odb
+	$(call content_hash,$(PLACE_INPUTS))
+$(HASHES)/cts.sha: FORCE | $(RESULTS)/3_place.odb
+	$(call content_hash,$(CTS_INPUTS))
+$(HASHES)/route.sha: FORCE | $(RESULTS)/4_cts.odb
+	$(call content_hash,$(ROUTE_INPUTS))
+$(HASHES)/final.sha: FORCE | $(RESULTS)/5_route.odb
+	$(call content_hash,$(FINAL_INPUTS))
+
+FORCE:
+
+# ====================================================================
+# Stages
+# ====================================================================
+
+# Synthesis writes the netlist and a constraint file that reads the
+# committed one by its absolute path, since the flow copies it away.
+$(RESULTS)/1_synth.odb: $(HASHES)/synth.sha
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL_FILES))
+	echo "source $(CE_SDC_FILE)" > $(SYNTH_DIR)/$(DESIGN_NAME).sdc
+	$(ORFS) do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(HASHES)/floorplan.sha
+	$(ORFS) do-floorplan
+
+# Placement ends with a timing repair on the legal placement
+$(RESULTS)/3_place.odb: $(HASHES)/place.sha
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $@
+
+$(RESULTS)/4_cts.odb: $(HASHES)/cts.sha
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(HASHES)/route.sha
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(HASHES)/final.sha
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_1_fill.odb $@
+
+# ====================================================================
+# Checks and pictures of the placed design
+# ====================================================================
+
+CHECK_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	$(call write_def,$<,$@)
+
+check: $(RESULTS)/3_place.def
+	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -no_splash -exit -threads 1 \
+	  flow/check_targets.tcl > $(REPORTS)/check_targets.log 2>&1 \
+	  || { cat $(REPORTS)/check_targets.log; exit 1; }
+	grep -E "^(PASS|FAIL)|failed" $(REPORTS)/check_targets.log
+
+pictures: $(RESULTS)/3_place.def
+	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" PICTURE_DIR=$(REPORTS) PICTURE_STEM=3_place \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(NUM_CORES) \
+	  flow/pictures.tcl > $(LOGS)/pictures.log 2>&1
+
+# Timing of a saved stage, such as make timing STAGE=3_place
+STAGE ?= 3_place
+timing: $(RESULTS)/$(STAGE).odb
+	REPORT_ODB=$< REPORT_SDC=$(RESULTS)/$(STAGE).sdc KIT_DIR=$(KIT_DIR) \
+	  $(if $(filter 4_% 5_% 6_%,$(STAGE)),REPORT_PROPAGATED=1) \
+	  $(LAYOUT_RUN) flow/report_timing.tcl > $(REPORTS)/$(STAGE)_timing.rpt 2>&1
+	sed -n '/^corner/,/^$$/p' $(REPORTS)/$(STAGE)_timing.rpt

@@ -1,0 +1,32 @@
+# ====================================================================
+# flow.sdc
+# Synthesis and layout constraints of the compare engine
+# ====================================================================
+
+source [file join [file dirname [info script]] func.sdc]
+
+# Test mode and scan enable are freed here, so the layout repairs the
+# shift paths for hold as well. Sign-off holds them in each mode.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Each test input carries a budget on both clocks. The budget on one
+# clock applies to the registers of that clock alone, so the paths that
+# it would time into the other domain are false.
+set_false_path -from [get_clocks clk_fab] -through [get_ports {test_mode scan_en}] -to [get_clocks clk_pix]
+set_false_path -from [get_clocks clk_pix] -through [get_ports {test_mode scan_en}] -to [get_clocks clk_fab]
+
+# Test inputs switch only in scan operation, whose clocks run at 40 ns,
+# and so does the pixel reset where it passes the synchronizer's test
+# bypass. The layout gives these paths five pixel periods (39.2 ns) or
+# four fabric periods. Sign-off holds the test inputs by case analysis
+# in func and times them at 40 ns in shift. The bound on rst_pix_n into
+# its synchronizers still holds, as a delay bound outranks a multicycle.
+set test_inputs [get_ports {test_mode scan_en}]
+set_multicycle_path 5 -setup -from [concat $test_inputs [get_ports rst_pix_n]] -to [get_clocks clk_pix]
+set_multicycle_path 4 -hold  -from [concat $test_inputs [get_ports rst_pix_n]] -to [get_clocks clk_pix]
+set_multicycle_path 4 -setup -from $test_inputs -to [get_clocks clk_fab]
+set_multicycle_path 3 -hold  -from $test_inputs -to [get_clocks clk_fab]
+
+# A slew limit well under the library's 2.5 ns makes repair give long
+# nets a strong driver before timing repair starts
+set_max_transition 0.75 [current_design]

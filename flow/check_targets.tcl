@@ -1,0 +1,450 @@
+# ====================================================================
+# check_targets.tcl
+# Placed design against the floorplan and scan targets
+# ====================================================================
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc result {name ok detail} {
+  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# A check that stops on an error fails, and the others still run
+proc check {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    result $name 0 "could not run: $message"
+  }
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_x1  [um [$die xMax]]
+set die_y1  [um [$die yMax]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+set macros {}
+set cells  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } elseif {![string match sg13g2_fill* [[$inst getMaster] getName]] &&
+            ![string match sg13g2_decap* [[$inst getMaster] getName]]} {
+    lappend cells $inst
+  }
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Pins of every kit SRAM lie on the bottom edge of the master, so R0
+# faces them down and MX up
+proc pins_up {inst} {
+  return [expr {[$inst getOrient] eq "MX"}]
+}
+
+# ====================================================================
+# Die and utilization
+# ====================================================================
+
+check utilization {
+  set area 0.0
+  foreach inst [concat $macros $cells] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set utilization [expr {$area / $core_area}]
+  set aspect [expr {$die_x1 / $die_y1}]
+  set die_mm2 [expr {$die_x1 * $die_y1 / 1e6}]
+  set floor $::env(CE_UTILIZATION)
+  result utilization [expr {$utilization >= $floor - 0.005 && $utilization <= $floor + 0.10}] \
+    [format "%.3f of the core (floorplan %.2f, repair adds at most 0.10)" $utilization $floor]
+  result die [expr {abs($aspect - $::env(CE_ASPECT)) < 0.01 && $die_mm2 <= $::env(CE_MAX_DIE_AREA) / 1e6}] \
+    [format "%.1f x %.1f um, aspect %.3f, %.3f mm2" $die_x1 $die_y1 $aspect $die_mm2]
+}
+
+# ====================================================================
+# Macros: orientation, channels and keep-outs
+# ====================================================================
+
+check orientation {
+  set wrong {}
+  foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MX}} {
+      lappend wrong [$inst getName]
+      continue
+    }
+    # The pin edge faces free space, never another macro
+    lassign [box_of $inst] x0 y0 x1 y1
+    set front [expr {[pins_up $inst] ? [list $x0 $y1 $x1 [expr {$y1 + $::env(CE_PIN_HALO)}]] \
+                                     : [list $x0 [expr {$y0 - $::env(CE_PIN_HALO)}] $x1 $y0]}]
+    lassign $front fx0 fy0 fx1 fy1
+    foreach other $macros {
+      lassign [box_of $other] ox0 oy0 ox1 oy1
+      if {$other ne $inst && $ox0 < $fx1 && $fx0 < $ox1 && $oy0 < $fy1 && $fy0 < $oy1} {
+        lappend wrong [$inst getName]
+      }
+    }
+  }
+  set segments 0
+  set upper 0
+  foreach inst $macros {
+    if {[string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} {
+      incr segments
+      incr upper [pins_up $inst]
+    }
+  }
+  result orientation [expr {[llength $wrong] == 0 && $segments == 8 && $upper == 4}] \
+    "[llength $macros] macros, $upper of $segments segments in MX; facing a macro or turned: [lrange $wrong 0 3]"
+}
+
+check channels {
+  set narrow {}
+  set channel $::env(CE_CHANNEL)
+  foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set edge [expr {min($x0 - [um [$core xMin]], [um [$core xMax]] - $x1, $y0 - [um [$core yMin]], [um [$core yMax]] - $y1)}]
+    if {$edge < $channel - 0.01} {
+      lappend narrow "[$inst getName] to the core edge"
+    }
+    foreach other $macros {
+      if {[$other getId] <= [$inst getId]} {
+        continue
+      }
+      lassign [box_of $other] ox0 oy0 ox1 oy1
+      set gap_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
+      set gap_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
+      # Back-to-back macros abut on their edges without pins
+      if {$gap_x < 0 && abs($gap_y) < 0.01} {
+        continue
+      }
+      if {max($gap_x, $gap_y) < $channel - 0.01} {
+        lappend narrow "[$inst getName] to [$other getName]"
+      }
+    }
+  }
+  result channels [expr {[llength $narrow] == 0}] "at least $channel um; narrower: [llength $narrow] [lrange $narrow 0 3]"
+}
+
+check keep-outs {
+  # Every pin edge has a placement blockage of the halo's depth over it
+  set uncovered {}
+  set halo $::env(CE_PIN_HALO)
+  foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set front [expr {[pins_up $inst] ? [list $x0 $y1 $x1 [expr {$y1 + $halo}]] : [list $x0 [expr {$y0 - $halo}] $x1 $y0]}]
+    lassign $front fx0 fy0 fx1 fy1
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[um [$box xMin]] <= $fx0 + 0.01 && [um [$box xMax]] >= $fx1 - 0.01 &&
+          [um [$box yMin]] <= $fy0 + 0.01 && [um [$box yMax]] >= $fy1 - 0.01} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend uncovered [$inst getName]
+    }
+  }
+  # No cell inside a macro or its pin halo
+  set intruders 0
+  foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {[pins_up $inst]} {
+      set y1 [expr {$y1 + $halo}]
+    } else {
+      set y0 [expr {$y0 - $halo}]
+    }
+    foreach cell $cells {
+      lassign [box_of $cell] cx0 cy0 cx1 cy1
+      if {$cx0 < $x1 && $x0 < $cx1 && $cy0 < $y1 && $y0 < $cy1} {
+        incr intruders
+      }
+    }
+  }
+  result keep-outs [expr {[llength $uncovered] == 0 && $intruders == 0}] \
+    "pin halo $halo um; edges without a blockage: [llength $uncovered] [lrange $uncovered 0 2], cells inside: $intruders"
+}
+
+# ====================================================================
+# Regions
+# ====================================================================
+
+check regions {
+  set outside 0
+  set lines {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    set area 0.0
+    set members 0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        incr members
+        lassign [box_of $inst] cx0 cy0 cx1 cy1
+        if {$cx0 < $x0 - 0.01 || $cy0 < $y0 - 0.01 || $cx1 > $x1 + 0.01 || $cy1 > $y1 + 0.01} {
+          incr outside
+        }
+      }
+    }
+    # Density counts every cell in the box, members or not
+    foreach inst $cells {
+      lassign [box_of $inst] cx0 cy0 cx1 cy1
+      if {$cx0 >= $x0 && $cy0 >= $y0 && $cx1 <= $x1 && $cy1 <= $y1} {
+        set area [expr {$area + ($cx1 - $cx0) * ($cy1 - $cy0)}]
+      }
+    }
+    lappend lines [format "%s %d %.3f" [$region getName] $members [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]]
+  }
+  result regions [expr {$outside == 0 && [llength $lines] == 9}] \
+    "members outside their region: $outside; region, members, density: [join $lines {, }]"
+}
+
+# ====================================================================
+# Pins
+# ====================================================================
+
+check pin-sides {
+  set north_y0 0.0
+  foreach inst $macros {
+    if {[string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} {
+      set north_y0 [expr {max($north_y0, [lindex [box_of $inst] 3])}]
+    }
+  }
+  set wrong {}
+  set layers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+      lappend wrong "$name unplaced"
+      continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    dict set layers [[$box getTechLayer] getName] 1
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set side [expr {$x < 1.0 ? "west" : $x > $die_x1 - 1.0 ? "east" : $y < 1.0 ? "south" : $y > $die_y1 - 1.0 ? "north" : "inside"}]
+    if {[string match pix_in_* $name]} {
+      set ok [expr {$side eq "west" && $y >= $north_y0}]
+    } elseif {[string match cand_* $name]} {
+      set ok [expr {$side eq "east"}]
+    } else {
+      set ok [expr {$side eq "south"}]
+    }
+    if {!$ok} {
+      lappend wrong "$name $side"
+    }
+  }
+  set layers [lsort [dict keys $layers]]
+  result pin-sides [expr {[llength $wrong] == 0 && $layers eq {Metal2 Metal3}}] \
+    "pix_in_* west in the north band, cand_* east, others south; layers $layers; wrong: [llength $wrong] [lrange $wrong 0 3]"
+}
+
+# ====================================================================
+# Scan chains
+# ====================================================================
+
+# Clock root of a net, through clock gates and buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach pin {CLK A} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Next link of a chain from a net: the port that ends it, or the flop
+# whose scan input it feeds, across the buffers, delay cells and
+# inverters that repair put between. The result carries the count of
+# inversions on the way.
+proc chain_step {net chain} {
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set next {}
+    foreach item $queue {
+      lassign $item net inversions
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          return [list end "" $inversions]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [list flop [$iterm getInst] $inversions]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate4sd\d|inv)_} [[$inst getMaster] getName] -> kind]} {
+          continue
+        }
+        set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [list [$output getNet] [expr {$inversions + ($kind eq "inv")}]]
+        }
+      }
+    }
+    set queue $next
+  }
+  return [list none "" 0]
+}
+
+check chains {
+  set flops {}
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+      dict set flops [$inst getName] 0
+    }
+  }
+  set other_flops 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master] && $master ne "sg13g2_sdfrbp_1"} {
+      incr other_flops
+    }
+  }
+
+  set problems {}
+  set lengths {}
+  for {set chain 0} {$chain < $::env(CE_SCAN_CHAINS)} {incr chain} {
+    set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      lappend problems "chain $chain has no ports"
+      continue
+    }
+    set net [$scan_in getNet]
+    set domains {}
+    set length 0
+    set last ""
+    while {1} {
+      lassign [chain_step $net $chain] kind flop inversions
+      if {$inversions % 2} {
+        lappend problems "chain $chain inverts before [expr {$kind eq "end" ? "its port" : [$flop getName]}]"
+      }
+      if {$kind eq "end"} {
+        break
+      }
+      if {$kind eq "none"} {
+        lappend problems "chain $chain breaks after $length flops"
+        break
+      }
+      if {[dict get $flops [$flop getName]]} {
+        lappend problems "chain $chain meets [$flop getName] twice"
+        break
+      }
+      dict set flops [$flop getName] 1
+      dict set domains [clock_root [[$flop findITerm CLK] getNet]] 1
+      incr length
+      set last $flop
+      set net [[$flop findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        lappend problems "chain $chain ends open at [$flop getName]"
+        break
+      }
+    }
+    set domains [dict keys $domains]
+    if {[llength $domains] != 1 || [lindex $domains 0] ni {clk_pix clk_fab}} {
+      lappend problems "chain $chain clocks: $domains"
+    }
+    if {$last ne "" && [string match $::env(CE_SYNC_FIRST) [$last getName]]} {
+      lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    lappend lengths "$chain:[lindex $domains 0]:$length"
+  }
+  set missed 0
+  dict for {name seen} $flops {
+    if {!$seen} {
+      incr missed
+    }
+  }
+  result chains [expr {[llength $problems] == 0 && $missed == 0 && $other_flops == 0 && [llength $lengths] == $::env(CE_SCAN_CHAINS)}] \
+    "[dict size $flops] scan flops, $missed outside a chain, $other_flops other flops; $lengths; [lrange $problems 0 3]"
+}
+
+# ====================================================================
+# Routing layers
+# ====================================================================
+
+check routing-layers {
+  set top [[[ord::get_db] getTech] findLayer TopMetal2]
+  set on_top 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] eq $top} {
+          incr on_top
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [odb::dbWire_getShapes $wire] {
+        if {[$shape getTechLayer] eq $top} {
+          incr on_top
+        }
+      }
+    }
+  }
+  set supply_layers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          dict set supply_layers [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  set supply_layers [lsort [dict keys $supply_layers]]
+  set range "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+  result routing-layers [expr {$on_top == 0 && $supply_layers eq {TopMetal1} && $range eq "Metal2-TopMetal1"}] \
+    "signal layers $range, supply pins on $supply_layers, shapes on TopMetal2: $on_top"
+}
+
+puts "$failures failed"
+exit [expr {$failures ? 1 : 0}]

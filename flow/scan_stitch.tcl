@@ -1,0 +1,127 @@
+# ====================================================================
+# scan_stitch.tcl
+# Scan chains by location, one clock domain each
+# ====================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set chain_count [expr {int($::env(CE_SCAN_CHAINS))}]
+set fab_count   [expr {int($::env(CE_SCAN_FAB_CHAINS))}]
+set sync_first  $::env(CE_SYNC_FIRST)
+
+# Chains 0 up hold clk_pix, the last ones clk_fab
+set domains [list clk_pix 0 [expr {$chain_count - $fab_count}] \
+                  clk_fab [expr {$chain_count - $fab_count}] $fab_count]
+
+# ====================================================================
+# Flops of each domain
+# ====================================================================
+
+set assigned {}
+set flops {}
+foreach {clock first count} $domains {
+  set found {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+      continue
+    }
+    if {[dict exists $assigned [$inst getName]]} {
+      utl::error FLW 940 "[$inst getName] is clocked by clk_pix and clk_fab"
+    }
+    dict set assigned [$inst getName] $clock
+    lappend found $inst
+  }
+  dict set flops $clock $found
+}
+
+set total 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+    incr total
+  }
+}
+if {[dict size $assigned] != $total} {
+  utl::error FLW 941 "[expr {$total - [dict size $assigned]}] scan flops are on neither clock"
+}
+
+# ====================================================================
+# Order by location
+# ====================================================================
+
+# A serpentine over strips of 20 um keeps each chain in one patch of the
+# die and its links short.
+set strip [expr {20.0 * $dbu}]
+proc serpentine_key {inst strip} {
+  lassign [$inst getLocation] x y
+  set row [expr {int($y / $strip)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+# ====================================================================
+# Stitching
+# ====================================================================
+
+proc output_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+puts "Scan chains"
+puts [format "  %-6s %-8s %6s  %s" chain clock flops "last flop"]
+foreach {clock first count} $domains {
+  set keyed {}
+  foreach inst [dict get $flops $clock] {
+    lappend keyed [list {*}[serpentine_key $inst $strip] $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
+
+  set size [llength $ordered]
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [expr {$first + $index}]
+    set start [expr {$size * $index / $count}]
+    set end   [expr {$size * ($index + 1) / $count - 1}]
+    set members [lrange $ordered $start $end]
+
+    # A chain never ends on a synchronizer's first stage, whose output
+    # may still be settling when the last bit is shifted out.
+    set last [lindex $members end]
+    if {[string match $sync_first [$last getName]]} {
+      set members [linsert [lrange $members 0 end-1] end-1 $last]
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    foreach inst $members {
+      [$inst findITerm SCD] connect $net
+      set net [output_net $block [$inst findITerm Q] "scan_chain_${chain}_[llength $members]_[$inst getId]"]
+    }
+
+    # The scan output leaves its tie cell for the last flop's output
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+      foreach iterm [$tied getITerms] {
+        set driver [$iterm getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+    puts [format "  %-6d %-8s %6d  %s" $chain $clock [llength $members] [[lindex $members end] getName]]
+  }
+}
