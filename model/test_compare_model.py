@@ -51,7 +51,7 @@ def load_case(name):
 
 
 ALL_CASES = [name for names in gen_cases.BENCH_RUNS.values() for name in names]
-R1_CASES = gen_cases.BENCH_RUNS["r1"]
+R1_CASES = list(gen_cases.R1_NAMES.values())
 
 
 # ------------------------------------------------------------------

@@ -30,11 +30,20 @@ TAPS = 4
 # never read, so a bench can skip them.
 BENCH_RUNS = {
     "workload": ["workload"],
-    "pitch": ["pitch_min", "pitch_max"],
-    "r1": ["r1_4097", "r1_4112", "r1_4128", "r1_6401", "r1_6480", "r1_21344"],
-    "map": ["map_frac", "map_entry0_a", "map_entry0_b"],
-    "back": ["back_a", "back_b", "short", "warmup_edge"],
-    "clamp": ["clamp", "clamp_full"],
+    "pitches": ["pitch_min", "r1_64p015625", "r1_64p25", "r1_64p5", "r1_100p015625",
+                "r1_101p25", "r1_333p5", "pitch_max"],
+    "back2back": ["map_frac", "map_entry0_a", "map_entry0_b", "back_a", "back_b",
+                  "short", "warmup_edge", "clamp", "clamp_full"],
+    "races": ["apply_a", "apply_b"],
+}
+
+R1_NAMES = {
+    4097: "r1_64p015625",
+    4112: "r1_64p25",
+    4128: "r1_64p5",
+    6401: "r1_100p015625",
+    6480: "r1_101p25",
+    21344: "r1_333p5",
 }
 
 
@@ -256,7 +265,7 @@ def build_cases():
     # fraction wrap of the tap lags
     for offset, pitch_code in enumerate((4097, 4112, 4128, 6401, 6480, 21344)):
         word_count = warmed_length(pitch_code, 200)
-        cases.append(pattern_case(f"r1_{pitch_code}", 110 + offset, pitch_code, word_count,
+        cases.append(pattern_case(R1_NAMES[pitch_code], 110 + offset, pitch_code, word_count,
                                   BANDS_SHARP, defects=3, features=5))
 
     # region map at a fractional pitch
@@ -298,6 +307,14 @@ def build_cases():
     cases.append(pattern_case(
         "clamp_full", 149, 9616, warmed_length(9616, 200), BANDS_DEFAULT, noise=8, defects=4,
         features=5, coefficients=lambda rng: full_range_coefficients(rng, TAPS)))
+
+    # one map at two pitches, for requests that race a run start
+    apply_a = pattern_case("apply_a", 150, 4104, 200, BANDS_DEFAULT, noise=4, defects=3)
+    apply_b = pattern_case("apply_b", 151, 4184, 210, BANDS_DEFAULT, noise=4, defects=3)
+    shared_map = apply_b.config.region_map
+    apply_a.config = model.Configuration(4104, TAPS, apply_a.config.coefficients, shared_map)
+    cases.append(apply_a)
+    cases.append(apply_b)
 
     return [case.evaluate() for case in cases]
 
@@ -378,6 +395,12 @@ def check_cases(cases):
             if lane.valid and model.region_position(lane.pixel, pitch_code) < 4:
                 cells.add(model.SUBPIXEL * lane.pixel // pitch_code)
     check(len(cells) >= 3, "map_entry0_b", f"entry 0 changes records in {len(cells)} cells")
+
+    apply_a, apply_b = by_name["apply_a"], by_name["apply_b"]
+    check(apply_a.config.region_map == apply_b.config.region_map, "apply_a", "map differs from apply_b's")
+    check(apply_a.config.pitch_code // 16 != apply_b.config.pitch_code // 16, "apply_a",
+          "floor(4P) equals apply_b's")
+    check(apply_a.records and apply_b.records, "apply_a", "a case of the pair has no records")
 
 
 # ------------------------------------------------------------------
