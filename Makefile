@@ -98,11 +98,22 @@ CHECK_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 	$(call write_def,$<,$@)
 
-check: $(RESULTS)/3_place.def
+# The placed design against the floorplan and scan targets. CHECKED_DEF
+# names another layout, such as a deliberately broken copy.
+CHECKED_DEF ?= $(RESULTS)/3_place.def
+CHECK_LOG   ?= $(REPORTS)/check_targets.log
+
+check: $(CHECKED_DEF)
+	mkdir -p $(dir $(CHECK_LOG))
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -no_splash -exit -threads 1 \
-	  flow/check_targets.tcl > $(REPORTS)/check_targets.log 2>&1 \
-	  || { cat $(REPORTS)/check_targets.log; exit 1; }
-	grep -E "^(PASS|FAIL)|failed" $(REPORTS)/check_targets.log
+	  flow/check_targets.tcl > $(CHECK_LOG) 2>&1 \
+	  || { grep -E "^(PASS|FAIL)|failed" $(CHECK_LOG); exit 1; }
+	grep -E "^(PASS|FAIL)|failed" $(CHECK_LOG)
+
+# Placed timing at both corners, held to zero slack
+check-slack:
+	$(MAKE) --no-print-directory timing STAGE=3_place
+	python3 flow/check_slack.py $(REPORTS)/3_place_timing.rpt place
 
 pictures: $(RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" PICTURE_DIR=$(REPORTS) PICTURE_STEM=3_place \
@@ -116,3 +127,24 @@ timing: $(RESULTS)/$(STAGE).odb
 	  $(if $(filter 4_% 5_% 6_%,$(STAGE)),REPORT_PROPAGATED=1) \
 	  $(LAYOUT_RUN) flow/report_timing.tcl > $(REPORTS)/$(STAGE)_timing.rpt 2>&1
 	sed -n '/^corner/,/^$$/p' $(REPORTS)/$(STAGE)_timing.rpt
+
+# ====================================================================
+# Sign-off and continuous integration
+# ====================================================================
+
+SIGNOFF_CONFIG = signoff/compare_engine.toml
+SIGNOFF_CORES  = 8
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_compare_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/function
+
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES)
+
+ci: model-test function place check check-slack early
+
+.PHONY: model-test function early ci check-slack

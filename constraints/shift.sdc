@@ -69,11 +69,9 @@ set_input_delay {*}$pix_outside -min 0.0  $test_inputs
 set_input_delay {*}$fab_outside -max 16.0 $test_inputs -add_delay
 set_input_delay {*}$fab_outside -min 0.0  $test_inputs -add_delay
 
-# The budget of scan_en on one clock applies to the registers of that
-# clock alone, so the paths that it would time into the other domain
-# are false.
-set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_pix]
-set_false_path -from [get_clocks clk_pix] -through [get_ports scan_en] -to [get_clocks clk_fab]
+# Both clock ports run from the tester's one 25 MHz clock in this mode,
+# so scan_en is timed into each domain against either budget, with no
+# exception between them.
 
 # ====================================================================
 # Crossings between clk_fab and clk_pix

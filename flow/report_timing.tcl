@@ -47,6 +47,10 @@ foreach corner {slow fast} {
   }
 }
 
+# Worst slack of each kind, for the placed-timing check
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # ====================================================================
 # Worst paths at the slow corner
 # ====================================================================

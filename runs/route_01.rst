@@ -1,0 +1,51 @@
+.. ====================================================================
+.. route_01.rst
+.. First clock tree and global route
+.. ====================================================================
+
+==========================================
+Runs route_01 and route_02: global route
+==========================================
+
+1. What failed
+==============
+
+Both runs built the clock tree on the placement of run place_01 and
+stopped in global routing with congestion. Setup after the tree fell to
+-2.53 ns (route_01) and -1.40 ns (route_02) at the slow corner.
+
+The router's diagnosis of route_01::
+
+    Metal2   266777  254015   95.22%   0 / 22 / 73286
+    Metal3   448645  417599   93.08%  43 /  0 / 58191
+    TopMetal1 64015   76328  119.23%   0 /  5 / 41931
+    44% of the die asks for more than detailed routing can fill, up to
+    1157% near (2361.6, 619.2) um.
+    5370 nets must cross the edge of the area from (0.0, 482.4) to
+    (1634.4, 1000.8) um, but the router counts 2211 tracks across it.
+
+2. Diagnosis
+============
+
+The two rows of segment pairs block Metal1 to Metal4 from x = 46 um to
+1645 um, so the middle band is walled to the north and south over two
+thirds of the die width. Its only exits are the 110 um passage at the
+east end of the pairs and TopMetal1 over them. The outputs of the five
+banks in the north and south bands (200 bits), the segment cascade
+around the east ends, coefficients, scan chains and repair buffers all
+cross there.
+
+Route_02 lowered the global-route layer reductions (Metal2 0.65 to
+0.30, Metal3 0.50 to 0.20, the rest 0.15 to 0.10). Total usage fell
+from 74% to 59%, but 48% of the die stayed over what detailed routing
+can fill and 5457 nets still had 2695 tracks across the middle band's
+edge. The reductions were not the cause.
+
+3. Next
+=======
+
+The floorplan must open the walls: passages through each row of pairs
+where the north and south bank outputs meet the sorters, or a different
+stacking of the pairs. That is a change of the plan's floorplan and gets
+its own run record. The setup loss after the tree is read in the same
+work.

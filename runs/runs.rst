@@ -1,0 +1,57 @@
+.. ====================================================================
+.. runs.rst
+.. Table of layout runs
+.. ====================================================================
+
+=================
+Layout runs
+=================
+
+Table 1 lists every layout run that decided something. Slack is in ns
+at the slow corner (setup) and the fast corner (hold), from the flow's
+own reports. Overflow is the global router's total congestion count.
+Area is the standard-cell area reported by the flow.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place_01
+     - 62438e9
+     - Placement
+     - +0.049
+     - 0.0
+     - +0.015
+     - n/a
+     - n/a
+     - 2,607,085 (68%)
+     - place_01.rst
+   * - route_01
+     - 62438e9
+     - Global route, failed
+     - -2.53 (after CTS)
+     - n/a
+     - +0.06
+     - 235,462
+     - n/a
+     - 2,633,956 (69%)
+     - route_01.rst
+   * - route_02
+     - 62438e9 with layer reductions lowered
+     - Global route, failed
+     - -1.40 (after CTS)
+     - n/a
+     - +0.07
+     - 153,171
+     - n/a
+     - 2,633,956 (69%)
+     - route_01.rst
