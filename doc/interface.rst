@@ -100,7 +100,8 @@ pixel domain and back, typically 8 to 12 clk_fab cycles. The pixel
 domain refuses it while a run is in START, RUN or DRAIN. The fabric ends
 it with ERROR at once while PIX_RESET reads 1, and after 256 clk_fab
 cycles without an acknowledge. After a time-out every apply and map
-access ends with ERROR at once until PIX_RESET has read 1, because a
+access ends with ERROR at once (within three wait states) until the
+fabric's PIX_RESET status has been 1, that is until a pixel reset, because a
 pixel clock that restarts without a reset could still answer the old
 request. A refused map write changes no entry, and a refused apply
 leaves the applied configuration as it was.

@@ -1242,9 +1242,11 @@ module compare_engine_tb;
     if (last_setup_applied) fail("bench applied between the map entry 0 runs");
     run_case(1, VALID_FULL, READY_HIGH, 1, "map entry 0 after");
 
-    names = '{"map_frac", "clamp", "short"};
+    names = '{"map_frac", "clamp", "clamp_full", "short", "warmup_edge"};
     foreach (names[k]) begin
       load_slot(0, names[k]);
+      if (names[k] == "warmup_edge" && slot_record_count[0] != 1)
+        fail($sformatf("warmup_edge holds %0d records, the warm-up boundary case needs one", slot_record_count[0]));
       setup_case(0);
       run_case(0, VALID_FULL, READY_HIGH, 1, "long and special runs");
     end
@@ -1254,6 +1256,32 @@ module compare_engine_tb;
   // ==================================================================
   // Test: register map and responses
   // ==================================================================
+
+  // A refusal decided in the fabric must end sooner than any answer from
+  // the pixel domain. A request crosses two clk_pix synchronizer stages,
+  // its acknowledge two clk_fab stages, and hresp is registered, so a map
+  // access that crosses takes at least four wait states and an apply,
+  // which first waits for its write data, at least five.
+  localparam int REFUSE_MAP_WAITS   = 3;
+  localparam int REFUSE_APPLY_WAITS = 4;
+
+  int refuse_map_max;
+  int refuse_apply_max;
+
+  task automatic refused_at_once(input int entry, input logic [31:0] value, input string what);
+    ahb_single(1, ADDR_CONTROL, 32'h1, 3'd2);
+    if (last_resp != ERROR || last_waits > REFUSE_APPLY_WAITS)
+      fail($sformatf("apply %s gave %s after %0d waits", what, resp_name(last_resp), last_waits));
+    if (last_waits > refuse_apply_max) refuse_apply_max = last_waits;
+    ahb_single(1, map_addr(entry), value, 3'd2);
+    if (last_resp != ERROR || last_waits > REFUSE_MAP_WAITS)
+      fail($sformatf("map write %s gave %s after %0d waits", what, resp_name(last_resp), last_waits));
+    if (last_waits > refuse_map_max) refuse_map_max = last_waits;
+    ahb_single(0, map_addr(entry + 1), 0, 3'd2);
+    if (last_resp != ERROR || last_waits > REFUSE_MAP_WAITS)
+      fail($sformatf("map read %s gave %s after %0d waits", what, resp_name(last_resp), last_waits));
+    if (last_waits > refuse_map_max) refuse_map_max = last_waits;
+  endtask
 
   task automatic test_ahb();
     logic [31:0] values [512];
@@ -1380,19 +1408,40 @@ module compare_engine_tb;
     ahb_single(1, ADDR_CONTROL, 32'h1, 3'd2);
     if (last_resp != ERROR || last_waits < 200 || last_waits > 320)
       fail($sformatf("apply with clk_pix stopped gave %s after %0d waits", resp_name(last_resp), last_waits));
-    // the handshake is still open from the apply, so later requests may be refused at once
-    ahb_single(1, map_addr(77), ~saved, 3'd2);
-    if (last_resp != ERROR || last_waits > 320)
-      fail($sformatf("map write with clk_pix stopped gave %s after %0d waits", resp_name(last_resp), last_waits));
-    ahb_single(0, map_addr(78), 0, 3'd2);
-    if (last_resp != ERROR || last_waits > 320)
-      fail($sformatf("map read with clk_pix stopped gave %s after %0d waits", resp_name(last_resp), last_waits));
+    refused_at_once(77, ~saved, "after a time-out, clk_pix stopped");
+
+    // The restarted clk_pix may still answer the timed-out apply, so
+    // CONFIGURED is left unchecked until the pixel reset.
     pix_clock_on = 1;
+    refused_at_once(77, ~saved, "after a time-out, clk_pix restarted");
     repeat (40) @(posedge clk_fab);
-    wait_status(3'b000, 3'b111, 20, "STATUS after the pixel clock restarts");
-    entries = '{76, 77, 78};
-    verify_map_entries(entries, "map access once clk_pix runs again after a time-out");
-    pass_check("request time-out", "apply and map access end with ERROR on a stopped clk_pix");
+    wait_status(3'b000, 3'(STATUS_BUSY | STATUS_PIX_RESET), 20, "STATUS after the pixel clock restarts");
+    refused_at_once(77, ~saved, "after a time-out, clk_pix running");
+
+    // registers are served as usual meanwhile
+    expect_write(ADDR_PITCH, 32'(PITCH_LOW + 7), OKAY, "PITCH after a time-out");
+    if (last_waits > 1) fail($sformatf("PITCH write after a time-out took %0d wait states", last_waits));
+    fabric_pitch = 17'(PITCH_LOW + 7);
+    expect_write(coef_addr(5, 1), 32'h2A5, OKAY, "COEF after a time-out");
+    if (last_waits != 0) fail($sformatf("COEF write after a time-out took %0d wait states", last_waits));
+    fabric_coef[5][1] = 10'h2A5;
+    expect_write(ADDR_CONTROL, 32'h0, OKAY, "CONTROL with APPLY = 0 after a time-out");
+    if (last_waits > 1) fail($sformatf("CONTROL write after a time-out took %0d wait states", last_waits));
+    verify_config();
+    refused_at_once(78, ~values[78], "after a time-out and register traffic");
+    pass_check("request time-out", $sformatf("ERROR after 256 cycles, then at once (map %0d, apply %0d waits), registers served",
+                                             refuse_map_max, refuse_apply_max));
+
+    // a pixel reset ends the refusal
+    between_fab_edges();
+    pulse_reset(RESET_PIX, RESET_NS);
+    wait_status(3'b000, 3'b111, 20, "STATUS after the pixel reset that ends the time-out");
+    entries = '{76, 77, 78, 79};
+    verify_map_entries(entries, "map after the time-out and a pixel reset");
+    load_slot(0, "r1_64p25");
+    setup_case(0);
+    run_case(0, VALID_FULL, READY_HIGH, 1, "run after the time-out and a pixel reset");
+    pass_check("time-out cleared", "pixel reset of 80 ns, then apply, map access and a run as normal");
 
     // responses while a run is active
     load_slot(0, "r1_64p25");
@@ -2063,6 +2112,8 @@ module compare_engine_tb;
     hsize        = 0;
     hwdata       = 0;
     monitor_on   = 0;
+    refuse_map_max   = 0;
+    refuse_apply_max = 0;
     test_number  = 0;
     clocks_go    = 0;
     pix_clock_on = 1;
