@@ -22,19 +22,28 @@ TAPS = 4
 # Bench runs
 # ------------------------------------------------------------------
 
-# Cases run in the order listed, one run per key. A case ending in _b
-# follows its _a case in the same run and keeps the state that _a left:
-# back_b is neither applied nor reloaded, and map_entry0_b rewrites map
-# entry 0 alone, without an apply. Every other case is applied and loads
-# its map before it starts. Map entries past the cell hold 0 and are
-# never read, so a bench can skip them.
+# Cases that each bench run reads, by the bench's run name. backpressure
+# runs the one of its list with the most records per word among those
+# with more than 400 records. races and reset_apply take the pair of
+# cases that share the whole map at different floor(4P), fewest words
+# first, which is apply_a and apply_b. A case ending in _b follows its
+# _a case: back_b runs on back_a's configuration, and map_entry0_b
+# rewrites map entry 0 alone, without an apply. Map entries past the
+# cell hold 0 and are never read.
 BENCH_RUNS = {
     "workload": ["workload"],
     "pitches": ["pitch_min", "r1_64p015625", "r1_64p25", "r1_64p5", "r1_100p015625",
                 "r1_101p25", "r1_333p5", "pitch_max"],
-    "back2back": ["map_frac", "map_entry0_a", "map_entry0_b", "back_a", "back_b",
-                  "short", "warmup_edge", "clamp", "clamp_full"],
-    "races": ["apply_a", "apply_b"],
+    "bubbles": ["r1_64p015625", "r1_64p5", "r1_101p25", "r1_333p5", "map_frac", "clamp"],
+    "random": ["r1_64p25", "r1_100p015625", "map_frac", "clamp", "workload"],
+    "backpressure": ["clamp", "workload", "map_frac", "back_a", "map_entry0_b", "r1_64p5"],
+    "back2back": ["back_a", "back_b", "map_entry0_a", "map_entry0_b", "map_frac", "clamp",
+                  "clamp_full", "short", "warmup_edge"],
+    "ahb": ["r1_64p25"],
+    "races": ["apply_a", "apply_b", "map_entry0_a", "map_entry0_b"],
+    "resets": ["r1_64p5"],
+    "reset_apply": ["apply_a", "apply_b"],
+    "reset_map": ["map_frac"],
 }
 
 R1_NAMES = {
@@ -310,7 +319,7 @@ def build_cases():
 
     # one map at two pitches, for requests that race a run start
     apply_a = pattern_case("apply_a", 150, 4104, 200, BANDS_DEFAULT, noise=4, defects=3)
-    apply_b = pattern_case("apply_b", 151, 4184, 210, BANDS_DEFAULT, noise=4, defects=3)
+    apply_b = pattern_case("apply_b", 151, 4173, 210, BANDS_DEFAULT, noise=4, defects=3)
     shared_map = apply_b.config.region_map
     apply_a.config = model.Configuration(4104, TAPS, apply_a.config.coefficients, shared_map)
     cases.append(apply_a)
@@ -359,8 +368,11 @@ def check(condition, name, message):
 
 def check_cases(cases):
     by_name = {case.name: case for case in cases}
-    listed = [name for names in BENCH_RUNS.values() for name in names]
-    check(sorted(listed) == sorted(by_name), "BENCH_RUNS", "does not list every case once")
+    listed = {name for names in BENCH_RUNS.values() for name in names}
+    check(listed <= set(by_name), "BENCH_RUNS", f"names no case {sorted(listed - set(by_name))}")
+    check(listed >= set(by_name), "BENCH_RUNS", f"runs no {sorted(set(by_name) - listed)}")
+    dense = [name for name in BENCH_RUNS["backpressure"] if len(by_name[name].records) > 400]
+    check(dense, "backpressure", "no case has more than 400 records")
 
     for case in cases:
         if case.name in ("short", "warmup_edge"):
@@ -396,11 +408,45 @@ def check_cases(cases):
                 cells.add(model.SUBPIXEL * lane.pixel // pitch_code)
     check(len(cells) >= 3, "map_entry0_b", f"entry 0 changes records in {len(cells)} cells")
 
-    apply_a, apply_b = by_name["apply_a"], by_name["apply_b"]
-    check(apply_a.config.region_map == apply_b.config.region_map, "apply_a", "map differs from apply_b's")
-    check(apply_a.config.pitch_code // 16 != apply_b.config.pitch_code // 16, "apply_a",
-          "floor(4P) equals apply_b's")
-    check(apply_a.records and apply_b.records, "apply_a", "a case of the pair has no records")
+    check_apply_pair(cases, by_name["apply_a"], by_name["apply_b"])
+
+
+def four_pitch(case):
+    return model.four_pitch_floor(case.config.pitch_code)
+
+
+def check_apply_pair(cases, first, second):
+    for case in (first, second):
+        check(case.config.taps == 4, case.name, f"built for TAPS = {case.config.taps}")
+        check(case.records, case.name, "has no records")
+    check(first.config.region_map == second.config.region_map, first.name, f"map differs from {second.name}'s")
+    check(four_pitch(first) != four_pitch(second), first.name, f"floor(4P) equals {second.name}'s")
+    for t, (row, other) in enumerate(zip(first.config.coefficients, second.config.coefficients)):
+        check(row != other, first.name, f"coefficients of reference tap {t} equal {second.name}'s")
+
+    # the bench takes the map-sharing pair with the fewest words
+    pairs = [(len(a.words) + len(b.words), a.name, b.name)
+             for a in cases for b in cases
+             if a.name < b.name and a.records and b.records and four_pitch(a) != four_pitch(b)
+             and a.config.region_map == b.config.region_map]
+    fewest = min(pairs)
+    check([pair for pair in pairs if pair[0] == fewest[0]] == [(fewest[0], first.name, second.name)],
+          first.name, f"the bench would take {fewest[1]} and {fewest[2]}")
+
+    # A torn apply mixes the pitch of one case with the coefficients of the
+    # other. Every such configuration, and the other case's own, must change
+    # each case's records, so that the bench sees which one the engine holds.
+    shared_map = first.config.region_map
+    configurations = [first.config, second.config]
+    for pitch_from, coefficients_from in ((first, second), (second, first)):
+        configurations.append(model.Configuration(pitch_from.config.pitch_code, TAPS,
+                                                  coefficients_from.config.coefficients, shared_map))
+    for case in (first, second):
+        for config in configurations:
+            if config != case.config:
+                check(model.expected_records(config, case.words) != case.records, case.name,
+                      f"records unchanged under the pair's configuration of pitch code {config.pitch_code} "
+                      f"and other coefficients")
 
 
 # ------------------------------------------------------------------
