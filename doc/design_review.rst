@@ -32,9 +32,9 @@ named by their plusargs (``+test=NAME``).
      - Critical
      - Lag G_k = floor(4P) - floor((4 - k)P), with the phase taken from
        the same product (specification, section 2.3).
-     - Bench run fractional (pitches 64.015625, 64.25, 64.5, 101.25,
-       333.5, 100 + 1/64). The reference model computes each reference
-       from n + (4 - k)P directly.
+     - Bench run pitches (pitches 64.015625, 64.25, 64.5, 101.25,
+       333.5, 100 + 1/64, 64.0, 2040.0). The reference model computes
+       each reference from n + (4 - k)P directly.
    * - R2
      - A look-ahead constant left lane samples outside the window and
        gave lanes 0 and 1 one cycle more latency than lanes 2 and 3.
@@ -57,33 +57,36 @@ named by their plusargs (``+test=NAME``).
      - High
      - Holding registers without reset, commit two edges after capture,
        SRAM drive registers cleared synchronously.
-     - Bench run reset_cdc.
+     - Bench runs reset_apply and reset_map.
    * - R5
      - West bands at 84 to 89% density against an east column at 22 to
        27%.
      - High
      - East column sized by its contents, band sizes from synthesized
        area.
-     - First placement: region densities from the floorplan script.
+     - Run place_01: region densities 0.66 to 0.71. Runs route_01 and
+       route_02 showed the walls of segment pairs congest global routing,
+       which stays open.
    * - R6
      - Sizing by synthesized count picks TAPS = 6, which places far over
        105,000 cells.
      - Medium
      - TAPS judged on the placed count, even values only.
-     - First placement record in runs/.
+     - Run place_01: 106,055 placed cells at TAPS = 4.
    * - R7
      - Warm-up keyed to the reference position lets a record read input
        from before the run.
      - Medium
      - No record while the oldest sample of the -4 reference precedes
        the run start.
-     - Bench run back_to_back.
+     - Bench run back2back.
    * - R8
      - scan_en held constant in both modes leaves the shift-to-capture
        change untimed.
      - Medium
      - Shift mode holds only test_mode.
-     - Sign-off timing in mode shift.
+     - Early sign-off run in mode shift (constrained passes with scan_en
+       free). Full sign-off timing waits for a routed layout.
 
 2. Second reading
 =================
@@ -105,13 +108,14 @@ Table 2 gives the cases of the second reading.
      - High
      - Position floor(n mod P) from the run's first pixel, counted in
        1/64 pixel (specification, section 2.6).
-     - Bench run map (long run at P = 100.5, every position distinct).
+     - Bench runs back2back, bubbles and random (map_frac: P = 100.5,
+       every position distinct).
    * - S2
      - The register copy of map entry 0 goes stale when the map is
        written after apply.
      - Medium
      - The register is loaded from the SRAM at every run start.
-     - Bench run map (entry 0 changed between runs without apply).
+     - Bench runs back2back and races (map_entry0_a, map_entry0_b).
    * - S3
      - Latency from the pixel four pitches ahead is 14 or 15 cycles by
        lane and pitch.
@@ -123,7 +127,8 @@ Table 2 gives the cases of the second reading.
      - A pixel reset during a map write can write a different entry.
      - High
      - The map SRAM's drive logic takes a reset asserted synchronously.
-     - Bench run reset_cdc.
+     - Bench run reset_map, and the map's drive logic on the
+       synchronously asserted reset.
 
 3. Lesser findings
 ==================
