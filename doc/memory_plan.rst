@@ -1,0 +1,68 @@
+.. ====================================================================
+.. memory_plan.rst
+.. Memory plan of the compare engine
+.. ====================================================================
+
+=====================
+Memory plan
+=====================
+
+1. Macros
+=========
+
+The compare engine holds 11 SRAM macros of the new memory release. The
+build takes only the three macro types below from the kit, so an instance
+of the withdrawn two-port 512x32 or 1024x32 macro fails to link. Table 1
+gives each instance with its shape, contents and bits used. Sizes are
+those of the kit's LEF views.
+
+.. list-table:: Table 1. Macros
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Area (mm2)
+     - Contents
+     - Bits used
+   * - g_segment[1..8].u_segment.u_ram
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 0.0932 each
+     - Two 32-bit pixel words per entry, a line-segment delay of 16 to 510
+       words
+     - 64 x 256 (pointers cycle through every entry at every delay)
+   * - u_region_map.u_ram
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 0.0797
+     - Four 8-bit thresholds per entry, position 4e + i in byte i
+     - 32 x up to 510 (cells of up to 2040 positions)
+   * - u_candidate_fifo.u_ram_low
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 0.0963
+     - Candidate record bits 31 to 0
+     - 32 x 256
+   * - u_candidate_fifo.u_ram_high
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 0.0963
+     - Candidate record bits 63 to 32
+     - 32 x 256
+
+The macros cover 1.018 mm2 in all.
+
+2. Use
+======
+
+Each macro sits behind a wrapper that ties its BIST inputs inactive, its
+bit mask to all ones and its delay pins to 1. Every read data pin goes
+straight into a capture register. The segment macros are written and
+read on alternate cycles. The region map is written and read over AHB
+only while the engine is idle, and is read one entry per output group
+during a run. The FIFO writes on port A and reads on port B, and never
+reads and writes one entry in the same cycle.
+
+Read access at the slow corner is 5.2 ns for the segment and FIFO macros
+and 6.4 ns for the region map (kit Liberty views, slow 1.08 V 125 C).
