@@ -422,3 +422,45 @@ captured by a register placed at the pin, with no logic between. The
 two-port FIFO macros have no conflict handling, so an entry is free only
 from the cycle after it is read, and no entry is read and written in the
 same cycle.
+
+9. Floorplan
+============
+
+The die is a rectangle of 1.6:1, sized so that standard cells with scan
+flops plus macros fill 62% of the core at the floorplan. From the first
+synthesis (82,836 cells, 9,426 flops taken as scan flops) this gives a
+die of 2504.6 x 1568.7 um (3.93 mm2), within the limit of 7 mm2 (run
+place_01).
+
+The eight segment macros stand as four back-to-back pairs in two rows at
+the west of the core, each pair an upper macro in MX (pins up) over a
+lower one in R0 (pins down), so the pairs divide the core into a north, a
+middle and a south band. The east column holds the region map over the
+FIFO pair, with the FIFO pair against the east edge facing a channel that
+ends at the cand_* pins. Channels are at least 30 um, and every pin edge
+has a 40 um halo. Each interpolator bank is held beside its segment by a
+placement region: banks of taps 0, 1 and 2 in the north band, 3, 5 and 6
+in the middle band, 7 and 8 in the south band, and the lane sorters at
+the east end of the middle band. Band heights come from the synthesized
+area of their units, so every region starts near the same density (0.66
+to 0.71 in run place_01).
+
+This floorplan places and meets timing, but its two rows of pairs wall
+the middle band over two thirds of the die width, and global routing
+overflows (runs route_01 and route_02). The floorplan is being reworked,
+and this section will follow it.
+
+10. Clock tree and power
+========================
+
+The clk_pix tree serves 9,000 registers behind clock gates on every
+stage group of the aligners, banks, sorters and compare, and 13 macro
+clock pins. Leaves carry at most eight sinks, the fanout limit of the
+kit's Liberty. The clk_fab tree serves about 830 registers in the east
+column.
+
+Power is Metal1 rails, Metal4 and Metal5 straps, and TopMetal1 straps
+(4.4 um at a 75.6 um pitch) that are the block's supply pins. Metal5
+stripes at a 20 um pitch cross each macro's VDD!, VDDARRAY! and VSS!
+stripes on Metal4. Nothing is drawn on TopMetal2, which belongs to the
+chip.
