@@ -453,9 +453,9 @@ and this section will follow it.
 10. Clock tree and power
 ========================
 
-The clk_pix tree serves 9,000 registers behind clock gates on every
+The clk_pix tree serves about 8,600 registers, behind clock gates on every
 stage group of the aligners, banks, sorters and compare, and 13 macro
-clock pins. Leaves carry at most eight sinks, the fanout limit of the
+clock pins (run place_01). Leaves carry at most eight sinks, the fanout limit of the
 kit's Liberty. The clk_fab tree serves about 830 registers in the east
 column.
 
