@@ -244,9 +244,9 @@ module candidate_fifo (
   // Checks
   // ------------------------------------------------------------------
 
-  record_space: assert property (@(posedge clk) disable iff (ram_clear) !(record_valid && (free_entries == 9'd0)));
-  ram_space: assert property (@(posedge clk) disable iff (ram_clear) !(store && (stored == 9'(CAPACITY))));
-  head_space: assert property (@(posedge clk) disable iff (ram_clear) head_committed <= 4'(HEAD_SLOTS));
-  entry_conflict: assert property (@(posedge clk) disable iff (ram_clear) !(ram_wen && ram_ren && (ram_write_addr == ram_read_addr)));
+  record_space: assert property (@(posedge clk) disable iff (ram_clear || !rst_n) !(record_valid && (free_entries == 9'd0)));
+  ram_space: assert property (@(posedge clk) disable iff (ram_clear || !rst_n) !(store && (stored == 9'(CAPACITY))));
+  head_space: assert property (@(posedge clk) disable iff (ram_clear || !rst_n) head_committed <= 4'(HEAD_SLOTS));
+  entry_conflict: assert property (@(posedge clk) disable iff (ram_clear || !rst_n) !(ram_wen && ram_ren && (ram_write_addr == ram_read_addr)));
 
 endmodule
