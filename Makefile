@@ -119,6 +119,9 @@ pictures: $(RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" PICTURE_DIR=$(REPORTS) PICTURE_STEM=3_place \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(NUM_CORES) \
 	  flow/pictures.tcl > $(LOGS)/pictures.log 2>&1
+	REPORT_ODB=$(RESULTS)/3_place.odb REPORT_CONGESTION=$(REPORTS)/3_place_congestion.rpt \
+	  $(LAYOUT_RUN) flow/congestion.tcl > $(LOGS)/3_place_congestion.log 2>&1
+	grep -E "Total|overflow" $(LOGS)/3_place_congestion.log | tail -12
 
 # Timing of a saved stage, such as make timing STAGE=3_place
 STAGE ?= 3_place
