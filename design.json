@@ -70,7 +70,8 @@
       "+test=races +seed=8",
       "+test=resets +seed=9",
       "+test=reset_apply +seed=10",
-      "+test=reset_map +seed=11"
+      "+test=reset_map +seed=11",
+      "+test=test_mode +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1145,7 +1145,8 @@ module compare_engine_tb;
 
   task automatic test_pitches();
     string names [$];
-    names = '{"pitch_min", "r1_64p015625", "r1_64p25", "r1_64p5", "r1_100p015625", "r1_101p25", "r1_333p5", "pitch_max"};
+    names = '{"pitch_min", "r1_64p015625", "r1_64p25", "r1_64p5", "r1_100p015625", "r1_101p25", "r1_333p5", "pitch_max",
+              "r1_64p15625", "r1_80p59375", "r1_100p84375"};
     foreach (names[k]) begin
       load_slot(0, names[k]);
       setup_case(0);
@@ -1261,9 +1262,10 @@ module compare_engine_tb;
   // the pixel domain. A request crosses two clk_pix synchronizer stages,
   // its acknowledge two clk_fab stages, and hresp is registered, so a map
   // access that crosses takes at least four wait states and an apply,
-  // which first waits for its write data, at least five.
+  // which first waits for its write data, at least five. The interface
+  // bounds both at three.
   localparam int REFUSE_MAP_WAITS   = 3;
-  localparam int REFUSE_APPLY_WAITS = 4;
+  localparam int REFUSE_APPLY_WAITS = 3;
 
   int refuse_map_max;
   int refuse_apply_max;
@@ -2004,6 +2006,105 @@ module compare_engine_tb;
   endtask
 
   // ==================================================================
+  // Test: functional operation in test mode
+  // ==================================================================
+
+  // Both resets are held across every change of test_mode, so that no
+  // synchronizer hands shifted data to a domain when it is left.
+  task automatic change_test_mode(input bit value, input string what);
+    between_fab_edges();
+    rst_pix_n = 0;
+    rst_fab_n = 0;
+    #0.001;
+    if (pix_in_ready || cand_valid || run_busy) fail({what, ": pixel outputs did not fall at once"});
+    #(RESET_NS / 4.0);
+    test_mode = value;
+    scan_en   = 0;
+    #(RESET_NS);
+    applied_known = 0;
+
+    // away from the clk_pix edges, as a tester releases a reset that no
+    // synchronizer retimes
+    @(negedge clk_pix);
+    rst_pix_n = 1;
+    between_fab_edges();
+    rst_fab_n = 1;
+    fabric_after_reset();
+    first_status_after_fabric_reset(0, what);
+    repeat (6) @(posedge clk_fab);
+    wait_status(3'b000, 3'b111, 10, {what, ": STATUS after both resets"});
+  endtask
+
+  // Pixel reset of exactly the minimum length, asserted and released a
+  // quarter period after a rising clk_pix edge.
+  task automatic pulse_pixel_reset_between_edges();
+    real    quarter;
+    int     periods;
+    real    offset;
+    quarter = period_ns / 4.0;
+    periods = int'($ceil((RESET_NS - quarter) / period_ns));
+    offset  = periods * period_ns + quarter - RESET_NS;
+    @(posedge clk_pix);
+    #(offset > 0.0 ? offset : quarter);
+    pulse_reset(RESET_PIX, RESET_NS);
+  endtask
+
+  task automatic test_test_mode();
+    int          entries [$];
+    bit          aborted;
+    logic [31:0] values [512];
+    string       name;
+
+    name = "apply_a";
+    load_slot(0, name);
+    if (slot_record_count[0] < 8) fail({name, " has too few records for the test-mode run"});
+
+    // into test mode, capture setting
+    change_test_mode(1, "entering test mode");
+    pass_check("test mode entered", "both resets held across the change, STATUS 000 after release");
+
+    // configuration and whole map
+    setup_case(0);
+    for (int e = 0; e < 512; e++) entries.push_back(e);
+    verify_map_entries(entries, "map read-back in test mode");
+    pass_check("test mode map", "apply and 512 entries written and read back");
+    run_case(0, VALID_FULL, READY_HIGH, 1, "test mode records");
+
+    // pixel reset alone in a run
+    valid_mode = VALID_FULL;
+    ready_mode = READY_HIGH;
+    run_begin();
+    feed_start(0);
+    wait (got_count >= 2 || !feed_go);
+    if (got_count < 2) fail($sformatf("%s: run ended before its second record", name));
+    if (!run_busy) fail("run_busy low in a test-mode run");
+    pulse_pixel_reset_between_edges();
+    feed_wait(aborted);
+    if (!aborted) fail("test-mode run was not cut by the pixel reset");
+    run_enable = 0;
+    repeat (6) @(posedge clk_fab);
+    wait_status(3'b000, 3'b111, 10, "STATUS after a pixel reset in test mode");
+    settle_pix(20);
+    if (run_busy || pix_in_ready || cand_valid) fail("pixel outputs high after a pixel reset in test mode");
+
+    // map access after the release
+    values[7] = ~map_shadow[7];
+    write_map_entries(7, 1, values);
+    entries = '{0, 6, 7, 8, 511};
+    verify_map_entries(entries, "map after a pixel reset in test mode");
+    pass_check("test mode pixel reset", "outputs fell at once, map written and read back after release");
+
+    setup_case(0);
+    run_case(0, VALID_FULL, READY_HIGH, 1, "test mode after pixel reset");
+
+    // back to functional mode
+    change_test_mode(0, "leaving test mode");
+    setup_case(0);
+    run_case(0, VALID_FULL, READY_HIGH, 1, "functional after test mode");
+    print_latency_figure();
+  endtask
+
+  // ==================================================================
   // Test processes
   // ==================================================================
 
@@ -2079,6 +2180,12 @@ module compare_engine_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (test_number == 12);
+    test_test_mode();
+    test_finished = 1;
+  end
+
 
   // ==================================================================
   // Watchdog
@@ -2095,9 +2202,9 @@ module compare_engine_tb;
   // ==================================================================
 
   initial begin
-    // inputs in reset
-    rst_pix_n    = 0;
-    rst_fab_n    = 0;
+    // inputs, resets released until the first step
+    rst_pix_n    = 1;
+    rst_fab_n    = 1;
     run_enable   = 0;
     pix_in_valid = 0;
     pix_in_data  = 0;
@@ -2155,6 +2262,13 @@ module compare_engine_tb;
     pix_high_ps = int'(period_ns * 500.0);
     pix_low_ps  = int'(period_ns * 1000.0 + 0.5) - pix_high_ps;
     $display("bench: test %s, seed %0d, clk_pix %0.3f ns, clk_fab %0d ns", test_name, seed, period_ns, FAB_NS);
+
+    // Both resets fall after time 0. A reset held low from time 0 gives no
+    // falling edge when the random start state already holds it low, and
+    // the flip-flops would then keep random values up to the first clock.
+    #0.001;
+    rst_pix_n = 0;
+    rst_fab_n = 0;
     clocks_go = 1;
 
     // both resets for longer than the minimum
@@ -2173,7 +2287,7 @@ module compare_engine_tb;
 
     test_finished = 0;
     test_names    = '{"workload", "pitches", "bubbles", "random", "backpressure", "back2back", "ahb", "races", "resets",
-                      "reset_apply", "reset_map"};
+                      "reset_apply", "reset_map", "test_mode"};
     foreach (test_names[k])
       if (test_names[k] == test_name) test_number = k + 1;
     if (test_number == 0) fail({"unknown test ", test_name});

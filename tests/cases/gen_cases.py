@@ -33,7 +33,8 @@ TAPS = 4
 BENCH_RUNS = {
     "workload": ["workload"],
     "pitches": ["pitch_min", "r1_64p015625", "r1_64p25", "r1_64p5", "r1_100p015625",
-                "r1_101p25", "r1_333p5", "pitch_max"],
+                "r1_101p25", "r1_333p5", "pitch_max", "r1_64p15625", "r1_80p59375",
+                "r1_100p84375"],
     "bubbles": ["r1_64p015625", "r1_64p5", "r1_101p25", "r1_333p5", "map_frac", "clamp"],
     "random": ["r1_64p25", "r1_100p015625", "map_frac", "clamp", "workload"],
     "backpressure": ["clamp", "workload", "map_frac", "back_a", "map_entry0_b", "r1_64p5"],
@@ -53,6 +54,9 @@ R1_NAMES = {
     6401: "r1_100p015625",
     6480: "r1_101p25",
     21344: "r1_333p5",
+    4106: "r1_64p15625",
+    5158: "r1_80p59375",
+    6454: "r1_100p84375",
 }
 
 
@@ -271,8 +275,8 @@ def build_cases():
     cases.append(pattern_case("pitch_max", 103, 130560, 4300, BANDS_DEFAULT, noise=4,
                               defects=6, features=8))
 
-    # fraction wrap of the tap lags
-    for offset, pitch_code in enumerate((4097, 4112, 4128, 6401, 6480, 21344)):
+    # fraction wrap of the tap lags, then phase steps of 10, 38 and 54
+    for offset, pitch_code in enumerate((4097, 4112, 4128, 6401, 6480, 21344, 4106, 5158, 6454)):
         word_count = warmed_length(pitch_code, 200)
         cases.append(pattern_case(R1_NAMES[pitch_code], 110 + offset, pitch_code, word_count,
                                   BANDS_SHARP, defects=3, features=5))
