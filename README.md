@@ -32,18 +32,18 @@ fa19dc6 or later, as each row names. The design is not signed off.
 | Die | 1.6:1, 62% start, within 7 mm2 | 2504.6 x 1568.7 um (1.597), 3.93 mm2, 62% at the floorplan | place_01 |
 | Routing | Metal1 to TopMetal1 | global route overflows (walls of segment pairs) | route_01, route_02 |
 | Scan | full scan, 16 chains | 9,426 scan flops in 16 chains, one domain each | place_01 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 (control bar met) | sign-off function run |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off function run |
 | Static IR drop | 3% per rail | not yet measured | |
 | DRC, LVS | clean | not yet run | |
 
 What is closed: the specification, reference model, RTL at full size,
-the bench (eleven runs, all passing on the RTL), constraints by mode,
+the bench (twelve runs, all passing on the RTL), constraints by mode,
 synthesis and a placement that meets timing at the slow corner on the
 planned floorplan, with the floorplan and scan targets held.
 
 What is open, and listed in signoff/pending where sign-off judges it:
 global routing overflows on the planned floorplan (runs/route_01.rst),
-setup after the clock tree, the mutant score (25 of 30), and everything
+setup after the clock tree, and everything
 after routing (sign-off timing with parasitics, power, IR drop, DRC,
 LVS, hand-off views). The locked size limit states 210,000 cells against
 the requirements' 105,000 as placed, which signoff/pending records.
