@@ -41,7 +41,25 @@ from 74% to 59%, but 48% of the die stayed over what detailed routing
 can fill and 5457 nets still had 2695 tracks across the middle band's
 edge. The reductions were not the cause.
 
-3. Next
+3. Trial floorplan
+==================
+
+Run route_03 tried another floorplan on the same netlist, with the
+segment macros as strips and the lane sorters moved into the east
+column. It was worse on every count and was not landed: the placement
+repair ended at -2.67 ns, setup after the tree at -2.52 ns and hold at
+-3.11 ns, and global routing found 74% of the die over what detailed
+routing can fill, with TopMetal1 at 169%::
+
+    8848 nets must cross the edge of the area from (0.0, 309.6) to
+    (2504.6, 1166.4) um, but at these settings the router counts 4490
+    tracks across it.
+
+Moving the sorters east lengthened every bank-to-sorter wire and made
+all eight bank outputs cross the macro rows, where the plan's
+arrangement made only five of them do so.
+
+4. Next
 =======
 
 The floorplan must open the walls: passages through each row of pairs

@@ -55,3 +55,13 @@ Area is the standard-cell area reported by the flow.
      - n/a
      - 2,633,956 (69%)
      - route_01.rst
+   * - route_03
+     - 62438e9 with a trial floorplan (not landed)
+     - Global route, failed
+     - -2.52 (after CTS)
+     - n/a
+     - -3.11
+     - see route_01.rst
+     - n/a
+     - n/a
+     - route_01.rst
