@@ -44,9 +44,9 @@ edge. The reductions were not the cause.
 3. Trial floorplan
 ==================
 
-Run route_03 tried another floorplan on the same netlist, with the
-segment macros as strips and the lane sorters moved into the east
-column. It was worse on every count and was not landed: the placement
+Run route_03 tried another floorplan on the same netlist, with a
+placement region for each segment's logic beside its pin edge (17
+regions) and the lane sorters moved into the east column. It was worse on every count and was not landed: the placement
 repair ended at -2.67 ns, setup after the tree at -2.52 ns and hold at
 -3.11 ns, and global routing found 74% of the die over what detailed
 routing can fill, with TopMetal1 at 169%::
@@ -55,9 +55,9 @@ routing can fill, with TopMetal1 at 169%::
     (2504.6, 1166.4) um, but at these settings the router counts 4490
     tracks across it.
 
-Moving the sorters east lengthened every bank-to-sorter wire and made
-all eight bank outputs cross the macro rows, where the plan's
-arrangement made only five of them do so.
+The likely cause, from the router's diagnosis alone and not traced net
+by net, is that moving the sorters east made the bank outputs of the
+middle band cross the macro rows as well.
 
 4. Next
 =======
