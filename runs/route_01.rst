@@ -59,7 +59,18 @@ The likely cause, from the router's diagnosis alone and not traced net
 by net, is that moving the sorters east made the bank outputs of the
 middle band cross the macro rows as well.
 
-4. Next
+4. Chains stitched after the final placement
+============================================
+
+In the placed DEF of route_01, 3,765 nets join the middle band to the
+north or south band, and 1,628 of their loads are scan data inputs: the
+chains were stitched on the first global placement, before the cells
+reached their regions. Run route_04 stitched them again after the final
+global placement. Setup after the tree improved to -0.30 ns and hold to
++0.10 ns, but global routing still overflowed (193,976, with 56% of the
+die over what detailed routing can fill), so the change was not landed.
+
+5. Next
 =======
 
 The floorplan must open the walls: passages through each row of pairs

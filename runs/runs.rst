@@ -65,3 +65,13 @@ Area is the standard-cell area reported by the flow.
      - n/a
      - n/a
      - route_01.rst
+   * - route_04
+     - 62438e9 with chains stitched again after the final global placement (not landed)
+     - Global route, failed
+     - -0.30 (after CTS)
+     - n/a
+     - +0.10
+     - 193,976
+     - n/a
+     - n/a
+     - route_01.rst
