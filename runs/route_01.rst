@@ -73,8 +73,23 @@ die over what detailed routing can fill), so the change was not landed.
 5. Next
 =======
 
-The floorplan must open the walls: passages through each row of pairs
-where the north and south bank outputs meet the sorters, or a different
-stacking of the pairs. That is a change of the plan's floorplan and gets
-its own run record. The setup loss after the tree is read in the same
-work.
+A count on route_02's placement found 5,420 nets across the middle
+band's edge, about 2,000 of them inside one segment: the segment logic
+has no placement region, and the placer spread it into the nearly empty
+east column (density 0.28) and across the walls (segment 1: 929 cells in
+the middle band and 861 in the east column; segment 3: 1,215 in the east
+column; segment 8: 802 in the middle band). The next floorplan keeps the
+bands and sorters of run place_01 and adds a region for each segment's
+logic along its pin edge, sized at its band's density.
+
+The setup loss after the tree was read on route_02's database. The
+clk_pix latencies spread from 1.79 to 3.65 ns, with the clock-gate
+branches taken from an early level (bank 5's pair_sum at about 2.02 ns
+against 2.42 ns at the applied_coef registers that launch into it). The
+coefficient drivers reach a 1.42 ns slew on 0.226 pF, and the repair
+after the tree was taken back as worse. The worst path, rst_pix_n into
+the pixel-reset status synchronizer, starts at 5.485 ns from its input
+delay and has 2.36 ns of the 7.843 ns bound left for 3.4 ns of wire
+across the die, and the reset recovery paths miss by up to 0.56 ns on an
+unpipelined reset net. Each of these is work for the clock tree and the
+constraints, not yet done.
