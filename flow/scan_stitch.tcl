@@ -79,7 +79,7 @@ foreach {clock first count} $domains {
   foreach inst [dict get $flops $clock] {
     lappend keyed [list {*}[serpentine_key $inst $strip] $inst]
   }
-  set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 
   set size [llength $ordered]
   for {set index 0} {$index < $count} {incr index} {
