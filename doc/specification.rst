@@ -429,26 +429,42 @@ same cycle.
 The die is a rectangle of 1.6:1, sized so that standard cells with scan
 flops plus macros fill 62% of the core at the floorplan. From the first
 synthesis (82,836 cells, 9,426 flops taken as scan flops) this gives a
-die of 2504.6 x 1568.7 um (3.93 mm2), within the limit of 7 mm2 (run
-place_01).
+die of 2504.6 x 1568.7 um (3.93 mm2), within the limit of 7 mm2.
 
-The eight segment macros stand as four back-to-back pairs in two rows at
-the west of the core, each pair an upper macro in MX (pins up) over a
-lower one in R0 (pins down), so the pairs divide the core into a north, a
-middle and a south band. The east column holds the region map over the
-FIFO pair, with the FIFO pair against the east edge facing a channel that
-ends at the cand_* pins. Channels are at least 30 um, and every pin edge
-has a 40 um halo. Each interpolator bank is held beside its segment by a
-placement region: banks of taps 0, 1 and 2 in the north band, 3, 5 and 6
-in the middle band, 7 and 8 in the south band, and the lane sorters at
-the east end of the middle band. Band heights come from the synthesized
-area of their units, so every region starts near the same density (0.66
-to 0.71 in run place_01).
+Every macro keeps its pins on one long edge and blocks Metal1 to Metal4,
+so the macros stand where no logic has to cross them. Segments 1 to 3
+form a row along the north edge in R0 (pins down) and segments 6 to 8 a
+row along the south edge in MX (pins up), flush with the core. Segments
+4 and 5 stand back to back at the west edge between the rows, segment 4
+in MX over segment 5 in R0, so that the pixel under test and tap 5 face
+the logic above and below the pair. The FIFO pair stands at the east
+edge with its pins facing a channel of 160 um that ends at the cand_*
+pins, and the region map stands east of the west pair, under the north
+band, with its pins facing down to the compare stage. The south row
+leaves 115 um free at the east end of the south edge, which takes the
+AHB-Lite, run control, clock, reset and test pins. Every pin edge has a
+40 um halo and every other macro edge a 10 um halo.
 
-This floorplan places and meets timing, but its two rows of pairs wall
-the middle band over two thirds of the die width, and global routing
-overflows (runs route_01 and route_02). The floorplan is being reworked,
-and this section will follow it.
+Table 11 gives the logic bands. Each tap's segment logic, aligner and
+bank form one placement region beside its segment, sized from the
+synthesized area at the placer's density of 0.65. The regions steer
+global placement alone and are released after it, so that repair
+buffers and legalization can use any free site. The read data register
+of every macro pin stands just outside the pin halo in front of its pin.
+
+=====================  ===============================================
+Band                   Contents
+=====================  ===============================================
+North, under row       Taps 0 to 3, from the west edge
+South, over row        Taps 6 to 8, from the west edge
+Under the west pair    Tap 5
+Over the west pair     Tap 4, the pixel under test
+Middle                 Lane sorters between the region map and the
+                       FIFO pair, compare stage, packer, fabric side
+=====================  ===============================================
+
+Scan chains are stitched by location over strips of 20 um, one clock
+domain each, after the final global placement.
 
 10. Clock tree and power
 ========================
@@ -456,8 +472,8 @@ and this section will follow it.
 The clk_pix tree serves about 8,600 registers, behind clock gates on every
 stage group of the aligners, banks, sorters and compare, and 13 macro
 clock pins (run place_01). Leaves carry at most eight sinks, the fanout limit of the
-kit's Liberty. The clk_fab tree serves about 830 registers in the east
-column.
+kit's Liberty. The clk_fab tree serves about 830 registers of the fabric
+side.
 
 Power is Metal1 rails, Metal4 and Metal5 straps, and TopMetal1 straps
 (4.4 um at a 75.6 um pitch) that are the block's supply pins. Metal5

@@ -118,9 +118,13 @@ check channels {
   set channel $::env(CE_CHANNEL)
   foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
-    set edge [expr {min($x0 - [um [$core xMin]], [um [$core xMax]] - $x1, $y0 - [um [$core yMin]], [um [$core yMax]] - $y1)}]
-    if {$edge < $channel - 0.01} {
-      lappend narrow "[$inst getName] to the core edge"
+    # A macro stands flush with a core edge, within one row, or a
+    # channel away from it
+    foreach edge [list [expr {$x0 - [um [$core xMin]]}] [expr {[um [$core xMax]] - $x1}] \
+                       [expr {$y0 - [um [$core yMin]]}] [expr {[um [$core yMax]] - $y1}]] {
+      if {$edge > 3.8 && $edge < $channel - 0.01} {
+        lappend narrow "[$inst getName] to the core edge"
+      }
     }
     foreach other $macros {
       if {[$other getId] <= [$inst getId]} {
@@ -129,8 +133,12 @@ check channels {
       lassign [box_of $other] ox0 oy0 ox1 oy1
       set gap_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
       set gap_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
-      # Back-to-back macros abut on their edges without pins
+      # Back-to-back macros abut on their edges without pins, and
+      # macros in a row stand side by side at the same height
       if {$gap_x < 0 && abs($gap_y) < 0.01} {
+        continue
+      }
+      if {$gap_y < 0 && abs($oy0 - $y0) < 0.01 && $gap_x < 5.0} {
         continue
       }
       if {max($gap_x, $gap_y) < $channel - 0.01} {
@@ -138,7 +146,7 @@ check channels {
       }
     }
   }
-  result channels [expr {[llength $narrow] == 0}] "at least $channel um; narrower: [llength $narrow] [lrange $narrow 0 3]"
+  result channels [expr {[llength $narrow] == 0}] "flush, in a row, back to back or at least $channel um; narrower: [llength $narrow] [lrange $narrow 0 3]"
 }
 
 check keep-outs {
@@ -185,37 +193,57 @@ check keep-outs {
 # Regions
 # ====================================================================
 
+# The regions steer global placement and are released after it, so the
+# floorplan's record of them is read back. Each unit must stand mostly
+# inside its box, grown by a margin for legalization and repair.
+source [file join [file dirname [info script]] units.tcl]
+
 check regions {
-  set outside 0
-  set lines {}
-  foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set x0 [um [$box xMin]]
-    set y0 [um [$box yMin]]
-    set x1 [um [$box xMax]]
-    set y1 [um [$box yMax]]
-    set area 0.0
-    set members 0
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        incr members
-        lassign [box_of $inst] cx0 cy0 cx1 cy1
-        if {$cx0 < $x0 - 0.01 || $cy0 < $y0 - 0.01 || $cx1 > $x1 + 0.01 || $cy1 > $y1 + 0.01} {
-          incr outside
-        }
-      }
+  set margin 20.0
+  set boxes {}
+  set record [open $::env(CHECK_REGIONS)]
+  while {[gets $record line] >= 0} {
+    if {[llength $line] == 5} {
+      dict set boxes [lindex $line 0] [lrange $line 1 4]
     }
-    # Density counts every cell in the box, members or not
-    foreach inst $cells {
-      lassign [box_of $inst] cx0 cy0 cx1 cy1
-      if {$cx0 >= $x0 && $cy0 >= $y0 && $cx1 <= $x1 && $cy1 <= $y1} {
-        set area [expr {$area + ($cx1 - $cx0) * ($cy1 - $cy0)}]
-      }
-    }
-    lappend lines [format "%s %d %.3f" [$region getName] $members [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]]
   }
-  result regions [expr {$outside == 0 && [llength $lines] == 9}] \
-    "members outside their region: $outside; region, members, density: [join $lines {, }]"
+  close $record
+  unit_labels $block
+  set inside {}
+  set total {}
+  foreach inst $cells {
+    set unit [unit_of $inst]
+    if {[regexp {^(?:bank|aligner|segment)(\d)$} $unit -> tap]} {
+      set name tap$tap
+    } elseif {$unit eq "sorter"} {
+      set name sorters
+    } else {
+      continue
+    }
+    if {![dict exists $boxes $name]} {
+      continue
+    }
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    lassign [box_of $inst] cx0 cy0 cx1 cy1
+    set x [expr {($cx0 + $cx1) / 2.0}]
+    set y [expr {($cy0 + $cy1) / 2.0}]
+    dict incr total $name
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+      dict incr inside $name
+    }
+  }
+  set lines {}
+  set low 0
+  foreach name [dict keys $boxes] {
+    set count [expr {[dict exists $total $name] ? [dict get $total $name] : 0}]
+    set share [expr {$count ? double([dict exists $inside $name] ? [dict get $inside $name] : 0) / $count : 0.0}]
+    if {$share < 0.9} {
+      incr low
+    }
+    lappend lines [format "%s %d %.3f" $name $count $share]
+  }
+  result regions [expr {$low == 0 && [dict size $boxes] == 10}] \
+    "regions under 90% of their cells within $margin um: $low; region, cells, share inside: [join $lines {, }]"
 }
 
 # ====================================================================
@@ -223,10 +251,20 @@ check regions {
 # ====================================================================
 
 check pin-sides {
-  set north_y0 0.0
+  # Rows at the north and south edges, the west pair between them
+  set north_y0 $die_y1
+  set south_x1 0.0
+  set pair_y1 0.0
   foreach inst $macros {
     if {[string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} {
-      set north_y0 [expr {max($north_y0, [lindex [box_of $inst] 3])}]
+      lassign [box_of $inst] x0 y0 x1 y1
+      if {$y1 > $die_y1 - 50.0} {
+        set north_y0 [expr {min($north_y0, $y0)}]
+      } elseif {$y0 < 50.0} {
+        set south_x1 [expr {max($south_x1, $x1)}]
+      } else {
+        set pair_y1 [expr {max($pair_y1, $y1)}]
+      }
     }
   }
   set wrong {}
@@ -247,11 +285,13 @@ check pin-sides {
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set side [expr {$x < 1.0 ? "west" : $x > $die_x1 - 1.0 ? "east" : $y < 1.0 ? "south" : $y > $die_y1 - 1.0 ? "north" : "inside"}]
     if {[string match pix_in_* $name]} {
-      set ok [expr {$side eq "west" && $y >= $north_y0}]
+      set ok [expr {$side eq "west" && $y >= $pair_y1 && $y <= $north_y0}]
     } elseif {[string match cand_* $name]} {
       set ok [expr {$side eq "east"}]
+    } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
+      set ok [expr {$side in {west east}}]
     } else {
-      set ok [expr {$side eq "south"}]
+      set ok [expr {$side eq "south" && $x >= $south_x1}]
     }
     if {!$ok} {
       lappend wrong "$name $side"
@@ -259,7 +299,7 @@ check pin-sides {
   }
   set layers [lsort [dict keys $layers]]
   result pin-sides [expr {[llength $wrong] == 0 && $layers eq {Metal2 Metal3}}] \
-    "pix_in_* west in the north band, cand_* east, others south; layers $layers; wrong: [llength $wrong] [lrange $wrong 0 3]"
+    "pix_in_* west over the west pair, cand_* east, scan west or east, others south east of the south row; layers $layers; wrong: [llength $wrong] [lrange $wrong 0 3]"
 }
 
 # ====================================================================
@@ -361,6 +401,7 @@ check chains {
     set domains {}
     set length 0
     set last ""
+    set wire 0.0
     while {1} {
       lassign [chain_step $net $chain] kind flop inversions
       if {$inversions % 2} {
@@ -380,6 +421,11 @@ check chains {
       dict set flops [$flop getName] 1
       dict set domains [clock_root [[$flop findITerm CLK] getNet]] 1
       incr length
+      if {$last ne ""} {
+        lassign [box_of $last] ax0 ay0
+        lassign [box_of $flop] bx0 by0
+        set wire [expr {$wire + abs($bx0 - $ax0) + abs($by0 - $ay0)}]
+      }
       set last $flop
       set net [[$flop findITerm Q] getNet]
       if {$net eq "NULL"} {
@@ -394,7 +440,12 @@ check chains {
     if {$last ne "" && [string match $::env(CE_SYNC_FIRST) [$last getName]]} {
       lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
     }
-    lappend lengths "$chain:[lindex $domains 0]:$length"
+    # Chains stitched by location have short links
+    set link [expr {$length > 1 ? $wire / ($length - 1) : 0.0}]
+    if {$link > $::env(CE_SCAN_MAX_LINK)} {
+      lappend problems [format "chain %d links average %.0f um" $chain $link]
+    }
+    lappend lengths [format "%d:%s:%d:%.0fum" $chain [lindex $domains 0] $length $link]
   }
   set missed 0
   dict for {name seen} $flops {
@@ -403,7 +454,7 @@ check chains {
     }
   }
   result chains [expr {[llength $problems] == 0 && $missed == 0 && $other_flops == 0 && [llength $lengths] == $::env(CE_SCAN_CHAINS)}] \
-    "[dict size $flops] scan flops, $missed outside a chain, $other_flops other flops; $lengths; [lrange $problems 0 3]"
+    "[dict size $flops] scan flops, $missed outside a chain, $other_flops other flops; chain:clock:flops:mean link $lengths; [lrange $problems 0 3]"
 }
 
 # ====================================================================

@@ -95,13 +95,19 @@ export IO_PLACER_V       = Metal2
 export CE_SCAN_CHAINS     = 16
 export CE_SCAN_FAB_CHAINS = 2
 export CE_SYNC_FIRST     ?= *u_sync_*stage1*
+export CE_SCAN_MAX_LINK   = 40.0
 
+# The chains are stitched once for pin placement and again on the final
+# global placement, since cells move to their regions in between.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/global_place.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 
+# Timing-driven global placement buffers nets inside the regions, and
+# those buffers, which join no group, were pushed out of every region.
 export PLACE_DENSITY     = 0.65
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 
 # ====================================================================
 # Clock tree

@@ -71,92 +71,116 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
-set channel  $::env(CE_CHANNEL)
-set pin_halo $::env(CE_PIN_HALO)
-set row      3.78
-set site     0.48
+set channel   $::env(CE_CHANNEL)
+set pin_halo  $::env(CE_PIN_HALO)
+set side_halo $::env(CE_SIDE_HALO)
+set density   $::env(PLACE_DENSITY)
+set row       3.78
+set site      0.48
 
-# East column: the FIFO pair against the east edge, with a channel each side
-set east_x0 [snap [expr {$core_x1 - $fifo_width - 2.0 * $channel}] $site]
+# Three segments stand in a row along the north edge and three along
+# the south edge, flush with the core and with their pins facing in.
+# The rows block no track between the logic bands, and the gap that
+# they leave at the east end of the south edge takes the south pins.
+set row_gap  [expr {ceil(2.0 / $site) * $site}]
+set row_step [expr {[snap [expr {$segment_width + $row_gap}] $site] + $site}]
+set row_x1   [expr {$core_x0 + 2.0 * $row_step + $segment_width}]
+set north_y  [expr {$core_y0 + floor(($core_y1 - $core_y0 - $segment_height) / $row) * $row}]
+set south_y  $core_y0
 
-# Two columns of pairs at the west, with channels between and outside
-set pair_west_x [snap [expr {$core_x0 + $channel}] $site]
-set pair_east_x [snap [expr {$pair_west_x + $segment_width + $channel}] $site]
-set pairs_x1    [expr {$pair_east_x + $segment_width + $channel}]
-if {$pairs_x1 > $east_x0} {
-  utl::error FLW 911 "the segment pairs ([format %.1f $pairs_x1] um) run into the east column ([format %.1f $east_x0] um)"
+# The other units share out by area
+set band_cells 0.0
+foreach band {north upper lower south sorter} {
+  set band_cells [expr {$band_cells + [dict get $area $band]}]
 }
-
-# Band heights for equal density. The other units share out by area.
-set band_width [expr {$east_x0 - $core_x0}]
-set halo_area  [expr {2.0 * $segment_width * $pin_halo}]
-set pair_span  [expr {2.0 * $segment_height}]
-set free_height [expr {$core_y1 - $core_y0 - 2.0 * $pair_span}]
-dict set area middle [expr {[dict get $area middle] + [dict get $area sorter]}]
-set band_cells [expr {[dict get $area north] + [dict get $area middle] + [dict get $area south]}]
 set other_share [expr {1.0 + [dict get $area other] / $band_cells}]
-set usable     [expr {$band_width * $free_height - 4.0 * $halo_area}]
-set band_density [expr {$band_cells * $other_share / $usable}]
 
-set heights {}
-foreach {band halos} {north 1 middle 2 south 1} {
-  set cells [expr {[dict get $area $band] * $other_share}]
-  dict set heights $band [expr {($cells / $band_density + $halos * $halo_area) / $band_width}]
+# Logic bands along the rows, sized at the placer's density
+set row_width    [expr {$row_x1 - $core_x0}]
+set north_height [expr {[dict get $area north] * $other_share / ($density * $row_width)}]
+set south_height [expr {[dict get $area south] * $other_share / ($density * $row_width)}]
+set north_band_y0 [expr {$north_y - $pin_halo - $north_height}]
+set south_band_y1 [expr {$south_y + $segment_height + $pin_halo + $south_height}]
+
+# The pair of the pixel under test (segment 4, pins up) and segment 5
+# (pins down) stands back to back at the west edge between the bands.
+# Segment 5's logic lies under the pair, over a wider box than the pair
+# so that the pair fits between the bands.
+set lower_width  [expr {1.25 * $segment_width}]
+set lower_height [expr {[dict get $area lower] * $other_share / ($density * $lower_width)}]
+set upper_height [expr {[dict get $area upper] * $other_share / ($density * $segment_width)}]
+set pair_y [expr {$core_y0 + ceil(($south_band_y1 + $lower_height + $pin_halo - $core_y0) / $row) * $row}]
+set pair_y1 [expr {$pair_y + 2.0 * $segment_height}]
+if {$pair_y1 + $pin_halo + $upper_height > $north_band_y0} {
+  utl::error FLW 911 "the west pair and its logic ([format %.1f [expr {$pair_y1 + $pin_halo + $upper_height}]] um) run into the north band ([format %.1f $north_band_y0] um)"
 }
 
-set row_cd_y [snap [expr {$core_y0 + [dict get $heights south]}] $row]
-set row_ab_y [snap [expr {$row_cd_y + $pair_span + [dict get $heights middle]}] $row]
+# The FIFO pair stands at the east edge with its pins facing a channel
+# that ends at the cand_* pins. The region map stands east of the west
+# pair under the north band, with its pins down towards the compare
+# stage, which also takes the pixel under test from over the pair.
+set fifo_gap  [expr {2.0 * $pin_halo + 80.0}]
+set fifo_x    [expr {$core_x0 + floor(($core_x1 - $fifo_width - $core_x0) / $site) * $site}]
+set stack     [expr {2.0 * $fifo_height + $fifo_gap}]
+set middle_y0 [expr {$south_band_y1 + $side_halo}]
+set middle_y1 [expr {$north_band_y0 - $side_halo}]
+if {$middle_y1 - $middle_y0 < $stack} {
+  utl::error FLW 913 "the FIFO pair ([format %.1f $stack] um) does not fit between the bands ([format %.1f [expr {$middle_y1 - $middle_y0}]] um)"
+}
+set fifo_y     [expr {$core_y0 + ceil(((($middle_y0 + $middle_y1 - $stack) / 2.0) - $core_y0) / $row) * $row}]
+set fifo_low_y [expr {$core_y0 + ceil(($fifo_y + $fifo_height + $fifo_gap - $core_y0) / $row) * $row}]
+set map_x      [snap [expr {$core_x0 + $segment_width + $channel}] $site]
+set map_y      [expr {$core_y0 + floor(($middle_y1 - $map_height - $core_y0) / $row) * $row}]
 
 puts "Bands"
-puts [format "  %-8s %12s %10s" band "cells um2" "height um"]
-foreach band {north middle south} {
-  puts [format "  %-8s %12.0f %10.1f" $band [expr {[dict get $area $band] * $other_share}] [dict get $heights $band]]
+puts [format "  %-14s %12s %10s" band "cells um2" "height um"]
+puts [format "  %-14s %12.0f %10.1f" north [expr {[dict get $area north] * $other_share}] $north_height]
+puts [format "  %-14s %12.0f %10.1f" "under the pair" [expr {[dict get $area lower] * $other_share}] $lower_height]
+puts [format "  %-14s %12.0f %10.1f" "over the pair" [expr {[dict get $area upper] * $other_share}] $upper_height]
+puts [format "  %-14s %12.0f %10.1f" south [expr {[dict get $area south] * $other_share}] $south_height]
+puts [format "  %-14s %12.0f" sorters [expr {[dict get $area sorter] * $other_share}]]
+puts [format "  %-14s %12.0f" "back end" [dict get $area back]]
+puts [format "  %-14s %12.0f" fabric [dict get $area fabric]]
+puts [format "  density %.2f, other units %.0f um2 shared out, %.1f um between the bands" \
+  $density [dict get $area other] [expr {$middle_y1 - $middle_y0}]]
+
+set ::floorplan_bands [dict create \
+  row_x1 $row_x1 north_y0 $north_band_y0 north_y1 [expr {$north_y - $pin_halo}] \
+  south_y0 [expr {$south_y + $segment_height + $pin_halo}] south_y1 $south_band_y1 \
+  lower_width $lower_width lower_height $lower_height upper_height $upper_height \
+  middle_y0 $middle_y0 middle_y1 $middle_y1 other_share $other_share]
+
+# ====================================================================
+# Segments
+# ====================================================================
+
+foreach {tap index} {1 0 2 1 3 2} {
+  place_macro -macro_name [[dict get $segments $tap] getName] \
+    -location [list [expr {$core_x0 + $index * $row_step}] $north_y] -orientation R0
 }
-puts [format "  %-8s %12.0f" "back end" [dict get $area back]]
-puts [format "  %-8s %12.0f" fabric [dict get $area fabric]]
-puts [format "  band density %.3f, other units %.0f um2 shared out" $band_density [dict get $area other]]
-
-# ====================================================================
-# Segment pairs
-# ====================================================================
-
-# Each pair stands back to back: the upper macro in MX with its pins up,
-# the lower one in R0 with its pins down.
-set pairs [list \
-  A $pair_west_x $row_ab_y 1 4 \
-  B $pair_east_x $row_ab_y 2 3 \
-  C $pair_west_x $row_cd_y 5 8 \
-  D $pair_east_x $row_cd_y 6 7]
-
-foreach {pair x y upper lower} $pairs {
-  place_macro -macro_name [[dict get $segments $lower] getName] -location [list $x $y] -orientation R0
-  place_macro -macro_name [[dict get $segments $upper] getName] \
-    -location [list $x [expr {$y + $segment_height}]] -orientation MX
+foreach {tap index} {6 0 7 1 8 2} {
+  place_macro -macro_name [[dict get $segments $tap] getName] \
+    -location [list [expr {$core_x0 + $index * $row_step}] $south_y] -orientation MX
 }
+place_macro -macro_name [[dict get $segments 5] getName] -location [list $core_x0 $pair_y] -orientation R0
+place_macro -macro_name [[dict get $segments 4] getName] \
+  -location [list $core_x0 [expr {$pair_y + $segment_height}]] -orientation MX
 
 # ====================================================================
-# East column
+# FIFO pair and region map
 # ====================================================================
-
-# The FIFO pair faces a channel that ends at the cand_* pins. Below it
-# lies the AHB target, above it the region map, whose pins face the
-# compare stage at the east end of the middle band.
-set fifo_x    [snap [expr {$core_x1 - $channel - $fifo_width}] $site]
-set fifo_gap  [expr {2.0 * $pin_halo + 80.0}]
-set east_width [expr {$core_x1 - $east_x0}]
-set fabric_height [expr {max($channel, [dict get $area fabric] / ($band_density * $east_width))}]
-set fifo_y    [snap [expr {$core_y0 + $fabric_height + $pin_halo}] $row]
-set fifo_low_y [expr {ceil(($fifo_y + $fifo_height + $fifo_gap) / $row) * $row}]
-set map_x     [snap [expr {$east_x0 + $channel}] $site]
-set map_y     [expr {ceil(($fifo_low_y + $fifo_height + $channel) / $row) * $row}]
 
 place_macro -macro_name [$fifo_high getName] -location [list $fifo_x $fifo_y] -orientation MX
 place_macro -macro_name [$fifo_low getName] -location [list $fifo_x $fifo_low_y] -orientation R0
-place_macro -macro_name [$region_map getName] -location [list $map_x $map_y] -orientation MX
+place_macro -macro_name [$region_map getName] -location [list $map_x $map_y] -orientation R0
 
 foreach inst [concat [dict values $segments] $region_map $fifo_low $fifo_high] {
   $inst setPlacementStatus FIRM
 }
+
+# Rows under the macros go before the read data registers are fixed,
+# since a row that holds a placed cell is no longer cut.
+cut_rows
 
 # ====================================================================
 # Read data registers at the pins
@@ -200,25 +224,37 @@ foreach inst [concat [dict values $segments] $region_map $fifo_low $fifo_high] {
   }
   set next_x {}
   set index 0
+  set placed {}
   foreach capture [lsort -integer -index 0 $captures] {
     lassign $capture pin_x flop
     set slot [expr {$index % 2}]
-    set y [lindex $rows $slot]
     set width [[$flop getMaster] getWidth]
-    set x [expr {$pin_x - $width / 2}]
+    set x [expr {max($pin_x - $width / 2, [$core xMin])}]
     if {[dict exists $next_x $slot]} {
       set x [expr {max($x, [dict get $next_x $slot])}]
     }
     set x [expr {[$core xMin] + int(ceil(double($x - [$core xMin]) / [dbu $site])) * [dbu $site]}]
+    dict lappend placed $slot [list $flop $x]
+    dict set next_x $slot [expr {$x + $width}]
+    incr index
+  }
+
+  # A macro flush with the east edge pushes its last registers out of
+  # the core, so such a row moves west as a whole.
+  foreach slot [dict keys $placed] {
+    set overrun [expr {[dict get $next_x $slot] - [$core xMax]}]
+    set shift [expr {$overrun > 0 ? int(ceil(double($overrun) / [dbu $site])) * [dbu $site] : 0}]
+    set y [lindex $rows $slot]
     set row [row_at $block $y]
     if {$row eq ""} {
       utl::error FLW 912 "no row at [um $y] um for the read data registers of [$inst getName]"
     }
-    $flop setOrient [$row getOrient]
-    $flop setLocation $x $y
-    $flop setPlacementStatus FIRM
-    dict set next_x $slot [expr {$x + $width}]
-    incr index
+    foreach item [dict get $placed $slot] {
+      lassign $item flop x
+      $flop setOrient [$row getOrient]
+      $flop setLocation [expr {$x - $shift}] $y
+      $flop setPlacementStatus FIRM
+    }
   }
   puts [format "  %-44s %3d read data registers fixed at the pins" [$inst getName] $index]
 }
@@ -228,7 +264,6 @@ foreach inst [concat [dict values $segments] $region_map $fifo_low $fifo_high] {
 # ====================================================================
 
 # No cell within the pin halo of a macro or the side halo elsewhere
-set side_halo $::env(CE_SIDE_HALO)
 foreach inst [concat [dict values $segments] $region_map $fifo_low $fifo_high] {
   set box [$inst getBBox]
   set x0 [um [$box xMin]]
@@ -240,13 +275,4 @@ foreach inst [concat [dict values $segments] $region_map $fifo_low $fifo_high] {
   set top    [expr {$pins_up ? $pin_halo : $side_halo}]
   odb::dbBlockage_create $block [dbu [expr {$x0 - $side_halo}]] [dbu [expr {$y0 - $bottom}]] \
     [dbu [expr {$x1 + $side_halo}]] [dbu [expr {$y1 + $top}]]
-}
-
-# Channels between the pairs and from the pairs to the west edge are
-# left to the router alone, so that the placer does not crowd them.
-foreach y [list $row_ab_y $row_cd_y] {
-  foreach {x0 x1} [list $core_x0 $pair_west_x \
-                        [expr {$pair_west_x + $segment_width}] $pair_east_x] {
-    odb::dbBlockage_create $block [dbu $x0] [dbu $y] [dbu $x1] [dbu [expr {$y + $pair_span}]]
-  }
 }

@@ -27,20 +27,32 @@ set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
-set north_y0 0.0
-set east_x0  $die_x1
-set fifo_y0  $die_y1
-set fifo_y1  0.0
+set south_x1 0.0
+set south_y1 0.0
+set north_y0 $die_y1
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
   if {[string match RM_IHPSG13_1P_256x64_* $master]} {
-    set north_y0 [expr {max($north_y0, [$box yMax] / double($dbu))}]
+    if {$y1 > $die_y1 - 50.0} {
+      set north_y0 [expr {min($north_y0, $y0)}]
+    } elseif {$y0 < 50.0} {
+      set south_x1 [expr {max($south_x1, [$box xMax] / double($dbu))}]
+      set south_y1 [expr {max($south_y1, $y1)}]
+    } elseif {[$inst getOrient] eq "MX"} {
+      set pair_y1 $y1
+    } else {
+      set pair_y0 $y0
+    }
   }
   if {[string match RM_IHPSG13_2P_256x32_* $master]} {
-    set east_x0 [expr {min($east_x0, [$box xMin] / double($dbu) - $::env(CE_CHANNEL))}]
-    set fifo_y0 [expr {min($fifo_y0, [$box yMin] / double($dbu))}]
-    set fifo_y1 [expr {max($fifo_y1, [$box yMax] / double($dbu))}]
+    if {[$inst getOrient] eq "MX"} {
+      set fifo_y0 $y1
+    } else {
+      set fifo_y1 $y0
+    }
   }
 }
 
@@ -48,15 +60,15 @@ foreach inst [$block getInsts] {
 # Interfaces
 # ====================================================================
 
-# Pixel input, west edge in the north band
+# Pixel input, west edge between the west pair and the north row
 set_io_pin_constraint -pin_names [ports_like $block {pix_in_*}] \
-  -region [format "left:%.2f-%.2f" $north_y0 $die_y1]
+  -region [format "left:%.2f-%.2f" $pair_y1 $north_y0]
 
-# Candidate output, east edge at the FIFO pair
+# Candidate output, east edge in the channel between the FIFO pair
 set_io_pin_constraint -pin_names [ports_like $block {cand_*}] \
   -region [format "right:%.2f-%.2f" $fifo_y0 $fifo_y1]
 
-# Scan chains of each domain leave from under that domain
+# Scan chains of each domain leave on the side of that domain's logic
 set pix_chains [expr {$::env(CE_SCAN_CHAINS) - $::env(CE_SCAN_FAB_CHAINS)}]
 set pix_scan {}
 set fab_scan {}
@@ -67,11 +79,12 @@ for {set chain 0} {$chain < $::env(CE_SCAN_CHAINS)} {incr chain} {
     lappend fab_scan "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
   }
 }
+set_io_pin_constraint -pin_names [ports_like $block $pix_scan] \
+  -region [format "left:%.2f-%.2f" $south_y1 $pair_y0]
+set_io_pin_constraint -pin_names [ports_like $block $fab_scan] \
+  -region [format "right:%.2f-%.2f" $south_y1 [expr {$fifo_y0 - 150.0}]]
 
-# AHB-Lite target and fabric clock, south edge under the east column
-set_io_pin_constraint -pin_names [ports_like $block [concat {h* clk_fab rst_fab_n} $fab_scan]] \
-  -region [format "bottom:%.2f-%.2f" $east_x0 $die_x1]
-
-# Run control, pixel clock, pixel reset and test, south edge
-set_io_pin_constraint -pin_names [ports_like $block [concat {run_* clk_pix rst_pix_n test_mode scan_en} $pix_scan]] \
-  -region [format "bottom:%.2f-%.2f" 0.0 $east_x0]
+# AHB-Lite target, run control, clocks, resets and test, south edge in
+# the gap east of the south row
+set_io_pin_constraint -pin_names [ports_like $block {h* clk_fab rst_fab_n run_* clk_pix rst_pix_n test_mode scan_en}] \
+  -region [format "bottom:%.2f-%.2f" $south_x1 $die_x1]

@@ -4,11 +4,11 @@
 # ====================================================================
 
 # Each reference tap k has its line segment k (k > 0), its aligner and
-# its interpolator bank. Taps 0 to 2 sit in the north band, the pixel
-# under test (tap 4) and taps 3, 5 and 6 in the middle band, taps 7 and
-# 8 in the south band. The banks are numbered over the reference taps
-# alone (0 to 3 and 5 to 8).
-set ::tap_band {0 north 1 north 2 north 3 middle 4 middle 5 middle 6 middle 7 south 8 south}
+# its interpolator bank. Taps 0 to 3 sit in the north band, taps 6 to 8
+# in the south band. The pixel under test (tap 4) sits over the west
+# pair and tap 5 under it. The banks are numbered over the reference
+# taps alone (0 to 3 and 5 to 8).
+set ::tap_band {0 north 1 north 2 north 3 north 4 upper 5 lower 6 south 7 south 8 south}
 
 # Unit of an instance by its name, or "" for gates and repair cells
 proc unit_of_name {name} {
@@ -160,7 +160,7 @@ proc unit_areas {block} {
   set scan [[ord::get_db] findMaster sg13g2_sdfrbp_1]
   set scan_area [expr {double([$scan getWidth]) * [$scan getHeight] / ($dbu * $dbu)}]
   set areas {}
-  foreach key {north middle south sorter fabric back other} {
+  foreach key {north upper lower south sorter fabric back other} {
     dict set areas $key 0.0
   }
   foreach inst [$block getInsts] {
