@@ -21,13 +21,19 @@ proc crossing_registers {clock pattern} {
 set pix_sync_first [crossing_registers clk_pix {*u_sync_*stage1*}]
 set fab_sync_first [crossing_registers clk_fab {*u_sync_*stage1*}]
 
+# Launching registers of each domain. The bounds start at registers
+# alone, so that input ports timed against a clock (scan_en and the
+# bypassed reset in shift) keep their own port timing.
+set fab_launch [all_registers -clock clk_fab -clock_pins]
+set pix_launch [all_registers -clock clk_pix -clock_pins]
+
 # Each crossing into a synchronizer is bounded by one pixel period so
 # that the synchronizer gets a full settling cycle. It has no hold
 # check, because the destination clock is asynchronous to the source.
-set_max_delay 7.843 -ignore_clock_latency -from [get_clocks clk_fab] -to $pix_sync_first
-set_false_path -hold -from [get_clocks clk_fab] -to $pix_sync_first
-set_max_delay 7.843 -ignore_clock_latency -from [get_clocks clk_pix] -to $fab_sync_first
-set_false_path -hold -from [get_clocks clk_pix] -to $fab_sync_first
+set_max_delay 7.843 -ignore_clock_latency -from $fab_launch -to $pix_sync_first
+set_false_path -hold -from $fab_launch -to $pix_sync_first
+set_max_delay 7.843 -ignore_clock_latency -from $pix_launch -to $fab_sync_first
+set_false_path -hold -from $pix_launch -to $fab_sync_first
 
 # ====================================================================
 # Qualified data
@@ -48,7 +54,7 @@ foreach pattern {request_okay request_rdata} {
 # Qualified words are stable for at least two destination cycles
 # before the synchronized request or acknowledge lets them be sampled.
 # The bound of one pixel period keeps them ahead of that qualifier.
-set_max_delay 7.843 -ignore_clock_latency -from [get_clocks clk_fab] -to $pix_qualified
-set_false_path -hold -from [get_clocks clk_fab] -to $pix_qualified
-set_max_delay 7.843 -ignore_clock_latency -from [get_clocks clk_pix] -to $fab_qualified
-set_false_path -hold -from [get_clocks clk_pix] -to $fab_qualified
+set_max_delay 7.843 -ignore_clock_latency -from $fab_launch -to $pix_qualified
+set_false_path -hold -from $fab_launch -to $pix_qualified
+set_max_delay 7.843 -ignore_clock_latency -from $pix_launch -to $fab_qualified
+set_false_path -hold -from $pix_launch -to $fab_qualified

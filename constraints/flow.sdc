@@ -30,3 +30,10 @@ set_multicycle_path 3 -hold  -from $test_inputs -to [get_clocks clk_fab]
 # A slew limit well under the library's 2.5 ns makes repair give long
 # nets a strong driver before timing repair starts
 set_max_transition 0.75 [current_design]
+
+# The pixel reset also passes the synchronizer's test bypass into the
+# fabric's pixel reset status synchronizer. As an asynchronous input
+# into a synchronizer it takes the crossing bound of one pixel period
+# and no hold check, as in the crossing constraints.
+set_max_delay 7.843 -ignore_clock_latency -from [get_ports rst_pix_n] -to $fab_sync_first
+set_false_path -hold -from [get_ports rst_pix_n] -to $fab_sync_first
