@@ -15,6 +15,9 @@ LOGS    := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 HASHES  := $(WORK_HOME)/hashes
 
+# Netlist of the gate-level simulations and the equivalence proof
+NETLIST ?= $(RESULTS)/6_final.v
+
 .PHONY: synth floorplan place cts route final check pictures timing FORCE
 
 synth:     $(RESULTS)/1_synth.odb
@@ -40,7 +43,7 @@ endef
 SYNTH_INPUTS = design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_NAME).v $(wildcard constraints/*.sdc) flow/config.mk \
                    $(addprefix flow/,floorplan_size.tcl scan_swap.tcl tracks.tcl routing.tcl units.tcl macros.tcl regions.tcl pdn.tcl)
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/dont_use.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/global_place.tcl flow/pins.tcl flow/dont_use.tcl
 CTS_INPUTS   = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/post_cts.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/routing.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk
@@ -105,7 +108,8 @@ CHECK_LOG   ?= $(REPORTS)/check_targets.log
 
 check: $(CHECKED_DEF)
 	mkdir -p $(dir $(CHECK_LOG))
-	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -no_splash -exit -threads 1 \
+	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHECK_REGIONS=$(RESULTS)/regions.txt \
+	  openroad -no_init -no_splash -exit -threads 1 \
 	  flow/check_targets.tcl > $(CHECK_LOG) 2>&1 \
 	  || { grep -E "^(PASS|FAIL)|failed" $(CHECK_LOG); exit 1; }
 	grep -E "^(PASS|FAIL)|failed" $(CHECK_LOG)
@@ -142,12 +146,33 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_compare_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/function
 
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES)
 
-ci: model-test function place check check-slack early
+# The routed layout's legality, wiring, supplies and timing. Sign-off
+# fails on a miss that signoff/pending does not list.
+ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack
 
-.PHONY: model-test function early ci check-slack
+routed: $(RESULTS)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/routed
+
+# Feed points of the sign-off configuration, rewritten from the routed
+# layout's TopMetal1 straps
+power-sources: $(RESULTS)/6_final.odb
+	python3 flow/power_sources.py $(RESULTS)/6_final.def $(SIGNOFF_CONFIG)
+
+ci: model-test function final check check-slack early routed equiv scan-sim x-sim
+
+# Every level from a clean checkout to GDS, then the whole sign-off and
+# the project's own checks
+signoff: final check scan-sim x-sim equiv
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
+
+.PHONY: model-test function early routed power-sources ci signoff check-slack
+
+include tools/gates.mk
+include tools/equiv.mk

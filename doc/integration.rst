@@ -37,9 +37,42 @@ a reset as a completed handshake.
 ========
 
 The block's grid ends in TopMetal1 straps 4.4 um wide at a pitch of
-75.6 um, which are its supply pins. The chip's TopMetal2 straps are
-expected to cross them and feed them where they cross. The static IR
-drop limit of 3% per rail is the block's share.
+75.6 um, which are its supply pins. They run north to south over the
+core, from y = 14.9 um to y = 1553.8 um. The core's west edge is at
+x = 15.36 um, the first VSS strap is centred 13.6 um inside it, and
+every VDD strap lies 37.8 um east of a VSS strap, so the die's width of
+2504.64 um holds 33 straps of each net.
+
+The chip's TopMetal2 straps run east to west across these pins and feed
+them through vias where they cross. The block is signed off with the
+TopMetal2 straps that Table 1 gives. They repeat the TopMetal1 pattern
+across the height, with the first VSS strap centred 13.6 um above the
+core's south edge (y = 15.12 um). Within the die's height of 1568.7 um
+this gives 11 VSS and 10 VDD straps, and every crossing of straps of one
+net is a feed point. The sign-off configuration lists them as the
+supply sources, written from the routed layout by make power-sources
+(363 on VSS and 330 on VDD in run route_05).
+
+Table 1 gives the supply straps on both sides of the block boundary.
+
+==========  ===========  ==========  =========================  =========================
+Layer       Direction    Pitch (um)  VSS centres (um)           VDD centres (um)
+==========  ===========  ==========  =========================  =========================
+TopMetal1   North-south  75.6        x = 28.96 + 75.6 k         x = 66.76 + 75.6 k
+TopMetal2   East-west    151.2       y = 28.72 + 151.2 j        y = 104.32 + 151.2 j
+==========  ===========  ==========  =========================  =========================
+
+The TopMetal2 pitch is twice the block's own, because the TopMetal1 straps
+need no closer feed. A strap section between two feed points (151.2 um,
+0.72 ohm) drops at its middle 0.09 V for each ampere that it draws,
+while each net shares the block's current among about 300 such
+sections. A chip grid with closer TopMetal2 straps only lowers the drop.
+A coarser grid, or one at other heights, needs the IR check run again
+with its own crossings, and so does a new floorplan.
+
+The static IR drop limit of 3% per rail is the block's share. The IR
+check has not been run yet, because it needs the routed layout and the
+power of the workload run on its netlist.
 
 4. Software
 ===========
