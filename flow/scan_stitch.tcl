@@ -106,20 +106,34 @@ foreach {clock first count} $domains {
       set net [output_net $block [$inst findITerm Q] "scan_chain_${chain}_[llength $members]_[$inst getId]"]
     }
 
-    # The scan output leaves its tie cell for the last flop's output
+    # The scan output leaves its tie cell for the last flop's output. Once
+    # the port has a buffer of its own, the buffer takes the new last
+    # flop, and the port stays on the buffer's net.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $net
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set port_buffer ""
+    if {$tied ne "NULL"} {
       foreach iterm [$tied getITerms] {
-        set driver [$iterm getInst]
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+          set port_buffer [$iterm getInst]
         }
       }
-      if {[llength [$tied getITerms]] == 0} {
-        odb::dbNet_destroy $tied
+    }
+    if {$port_buffer ne ""} {
+      [$port_buffer findITerm A] connect $net
+    } else {
+      $scan_out disconnect
+      $scan_out connect $net
+      if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        foreach iterm [$tied getITerms] {
+          set driver [$iterm getInst]
+          if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+          }
+        }
+        if {[llength [$tied getITerms]] == 0} {
+          odb::dbNet_destroy $tied
+        }
       }
     }
     puts [format "  %-6d %-8s %6d  %s" $chain $clock [llength $members] [[lindex $members end] getName]]
