@@ -234,7 +234,12 @@ check regions {
   }
   set lines {}
   set low 0
+  set units 0
   foreach name [dict keys $boxes] {
+    if {![regexp {^(tap\d|sorters)$} $name]} {
+      continue
+    }
+    incr units
     set count [expr {[dict exists $total $name] ? [dict get $total $name] : 0}]
     set share [expr {$count ? double([dict exists $inside $name] ? [dict get $inside $name] : 0) / $count : 0.0}]
     if {$share < 0.9} {
@@ -242,7 +247,7 @@ check regions {
     }
     lappend lines [format "%s %d %.3f" $name $count $share]
   }
-  result regions [expr {$low == 0 && [dict size $boxes] == 10}] \
+  result regions [expr {$low == 0 && $units == 10}] \
     "regions under 90% of their cells within $margin um: $low; region, cells, share inside: [join $lines {, }]"
 }
 

@@ -103,6 +103,40 @@ set east [expr {$fifo_x0 - $side_halo}]
 set x0 [expr {($west + $east - $width) / 2.0}]
 dict set regions sorters [list $x0 $y0 [expr {$x0 + $width}] $y1]
 
+# ====================================================================
+# Reset region
+# ====================================================================
+
+# The reset synchronizers, the test bypass of the pixel reset and the
+# fabric's pixel reset synchronizer take rst_pix_n straight from its
+# pin, within one pixel period of an input delay of 3.1 ns. They stand
+# in the corner east of the south row, beside the south pins.
+set row_x1 0.0
+foreach inst [dict values $segments] {
+  lassign [box_of $inst] x0 y0 x1 y1
+  if {$y0 < [um [$core yMin]] + 1.0} {
+    set row_x1 [expr {max($row_x1, $x1)}]
+  }
+}
+set reset_x0 [expr {$row_x1 + $side_halo}]
+dict set regions resets [list $reset_x0 [um [$core yMin]] [um [$core xMax]] [expr {[um [$core yMin]] + 120.0}]]
+
+set reset_members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_reset_pix|u_clear_pix|u_status_sync\.u_sync_pixel_reset)\.} [$inst getName]]} {
+    lappend reset_members $inst
+  }
+}
+set status_first [$block findInst {u_status_sync.u_sync_pixel_reset.stage1$_DFF_PN0_}]
+if {$status_first eq "NULL" || [llength $reset_members] < 5} {
+  utl::error FLW 923 "reset synchronizers not found by name"
+}
+foreach iterm [[[$status_first findITerm D] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend reset_members [$iterm getInst]
+  }
+}
+
 # Regions must neither overlap nor leave the core
 foreach first [dict keys $regions] {
   lassign [dict get $regions $first] ax0 ay0 ax1 ay1
@@ -124,9 +158,13 @@ foreach first [dict keys $regions] {
 # Regions and groups
 # ====================================================================
 
+set reset_names {}
+foreach inst $reset_members {
+  dict set reset_names [$inst getName] 1
+}
 set members {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM" || [dict exists $reset_names [$inst getName]]} {
     continue
   }
   set unit [unit_of $inst]
@@ -136,6 +174,7 @@ foreach inst [$block getInsts] {
     dict lappend members sorters $inst
   }
 }
+dict set members resets $reset_members
 
 # The regions steer global placement alone. They are recorded for the
 # placement check and released after global placement, so that repair
