@@ -15,6 +15,14 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -from [get_clocks clk_fab] -through [get_ports {test_mode scan_en}] -to [get_clocks clk_pix]
 set_false_path -from [get_clocks clk_pix] -through [get_ports {test_mode scan_en}] -to [get_clocks clk_fab]
 
+# In shift one tester clock drives both trees, and sign-off also holds
+# the fabric budget, which counts from the fabric tree's earlier mean
+# arrival (0.80 ns earlier at slow, 0.33 ns at fast), against the pixel
+# registers. The layout therefore holds the test inputs 0.9 ns earlier
+# than the pixel budget says. Without this, scan_en missed hold by up to
+# 0.14 ns at 18 to 45 scan enables in shift (sign-off of run route_05).
+set_input_delay {*}$pix_outside -min -0.9 [get_ports {test_mode scan_en}] -add_delay
+
 # Test inputs switch only in scan operation, whose clocks run at 40 ns,
 # and so does the pixel reset where it passes the synchronizer's test
 # bypass. The layout gives these paths five pixel periods (39.2 ns) or
