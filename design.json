@@ -46,7 +46,7 @@
     {
       "port": "rst_fab_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

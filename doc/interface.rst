@@ -52,7 +52,9 @@ and cand_ready low.
 2. Register map
 ===============
 
-Table 2 gives the AHB-Lite register map. Only 32-bit aligned transfers
+Table 2 gives the AHB-Lite register map. A transfer starts when hsel,
+htrans[1] and hready are high, so NONSEQ and SEQ transfers are served
+alike and htrans[0] is not read. Only 32-bit aligned transfers
 (hsize = 2, haddr[1:0] = 0) are accepted. Any other size or alignment,
 and any address not listed, ends with an ERROR response and changes
 nothing.
