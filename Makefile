@@ -136,6 +136,29 @@ timing: $(RESULTS)/$(STAGE).odb
 	sed -n '/^corner/,/^$$/p' $(REPORTS)/$(STAGE)_timing.rpt
 
 # ====================================================================
+# Hand-off views
+# ====================================================================
+
+# GDS, abstract LEF, Liberty at each corner, netlist, nominal SPEF and
+# the functional SDC. The views read the SDC without its driving cell,
+# which would otherwise enter every arc of the timing model.
+VIEWS = $(WORK_HOME)/views
+
+views: $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	sed -e '/set_driving_cell/d' \
+	  -e 's|\[file join \[file dirname \[info script\]\] crossings.sdc\]|$(DESIGN_HOME)/constraints/crossings.sdc|' \
+	  constraints/func.sdc > $(VIEWS)/views.sdc
+	for corner in slow fast; do \
+	  libs="$(SLOW_LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES)"; \
+	  VIEW_ODB=$< VIEW_SDC=$(VIEWS)/views.sdc VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(VIEWS) \
+	    KIT_DIR=$(KIT_DIR) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	ls -l $(VIEWS)
+
+# ====================================================================
 # Sign-off and continuous integration
 # ====================================================================
 
@@ -172,7 +195,7 @@ ci: model-test function final check check-slack early routed equiv scan-sim x-si
 signoff: final check scan-sim x-sim equiv
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
 
-.PHONY: model-test function early routed power-sources ci signoff check-slack
+.PHONY: model-test function early routed power-sources views ci signoff check-slack
 
 include tools/gates.mk
 include tools/equiv.mk

@@ -244,7 +244,7 @@ cycles. With input bubbles a write waits for a full pair, and reads are
 prefetched one pair ahead. Gather, write, read, capture and scatter
 hold 10 words in registers, so the shortest delay of 16 words leaves 6
 words in the SRAM. The write and read pointers cycle through all 256
-entries at every delay. The segment works for every delay from 8 to 511
+entries at every delay. The pitch range needs delays of 16 to 510
 words.
 
 5.2 Interpolator kernel
@@ -407,14 +407,14 @@ Table 10 is the complete memory set. The build takes only these macros
 from the kit, so an instance of a withdrawn macro (the two-port 512x32
 and 1024x32) fails to link.
 
-==============================  ==============================  =================  ====================  =================
-Instance                        Macro                           Size (um)          Contents              Bits used
-==============================  ==============================  =================  ====================  =================
-u_segment[1..8].u_ram           RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78    Two words per entry   64 x 256
-u_region_map.u_ram              RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34    Four thresholds       32 x up to 510
-u_candidate_fifo.u_ram_low      RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97    Record bits 31:0      32 x 256
-u_candidate_fifo.u_ram_high     RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97    Record bits 63:32     32 x 256
-==============================  ==============================  =================  ====================  =================
+===============================  ===============================  ===============  ===================  ==============
+Instance                         Macro                            Size (um)        Contents             Bits used
+===============================  ===============================  ===============  ===================  ==============
+g_segment[1..8].u_segment.u_ram  RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  Two words per entry  64 x 256
+u_region_map.u_ram               RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  Four thresholds      32 x up to 510
+u_candidate_fifo.u_ram_low       RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  Record bits 31:0     32 x 256
+u_candidate_fifo.u_ram_high      RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  Record bits 63:32    32 x 256
+===============================  ===============================  ===============  ===================  ==============
 
 Every SRAM sits behind a wrapper, with its BIST inputs tied inactive, its
 bit mask enabled and its delay pins tied to 1. Every read data pin is
