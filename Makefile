@@ -18,7 +18,7 @@ HASHES  := $(WORK_HOME)/hashes
 # Netlist of the gate-level simulations and the equivalence proof
 NETLIST ?= $(RESULTS)/6_final.v
 
-.PHONY: synth floorplan place cts route final check pictures timing FORCE
+.PHONY: synth floorplan place cts route final check check-clocks check-netlists pictures timing FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -114,6 +114,18 @@ check: $(CHECKED_DEF)
 	  || { grep -E "^(PASS|FAIL)|failed" $(CHECK_LOG); exit 1; }
 	grep -E "^(PASS|FAIL)|failed" $(CHECK_LOG)
 
+# Insertion delay and skew of both trees on the routed layout, at the
+# slow corner
+check-clocks: $(RESULTS)/6_final.odb
+	CHECK_ODB=$< CHECK_SDC=$(RESULTS)/6_final.sdc CHECK_LIBS="$(SLOW_LIB_FILES)" KIT_DIR=$(KIT_DIR) \
+	  $(LAYOUT_RUN) flow/check_clocks.tcl > $(REPORTS)/check_clocks.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL)|failed|rror" $(REPORTS)/check_clocks.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(REPORTS)/check_clocks.log
+
+# No withdrawn or unknown macro in the synthesized or routed netlist
+check-netlists: $(RESULTS)/6_final.odb
+	python3 flow/check_netlists.py $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/6_final.v
+
 # Placed timing at both corners, held to zero slack
 check-slack:
 	$(MAKE) --no-print-directory timing STAGE=3_place
@@ -188,11 +200,11 @@ routed: $(RESULTS)/6_final.odb
 power-sources: $(RESULTS)/6_final.odb
 	python3 flow/power_sources.py $(RESULTS)/6_final.def $(SIGNOFF_CONFIG)
 
-ci: model-test function final check check-slack early routed equiv scan-sim x-sim
+ci: model-test function final check check-slack check-clocks check-netlists early routed equiv scan-sim x-sim
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
 # the project's own checks
-signoff: final check scan-sim x-sim equiv
+signoff: final check check-clocks check-netlists scan-sim x-sim equiv
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
 
 .PHONY: model-test function early routed power-sources views ci signoff check-slack

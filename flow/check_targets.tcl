@@ -78,6 +78,14 @@ check utilization {
     [format "%.1f x %.1f um, aspect %.3f, %.3f mm2" $die_x1 $die_y1 $aspect $die_mm2]
 }
 
+# About 105,000 standard cells as placed, read as within 10%
+check cells {
+  set planned $::env(CE_PLACED_CELLS)
+  set count [llength $cells]
+  result cells [expr {abs($count - $planned) <= 0.10 * $planned}] \
+    [format "%d standard cells placed, planned about %d (within 10%%)" $count $planned]
+}
+
 # ====================================================================
 # Macros: orientation, channels and keep-outs
 # ====================================================================

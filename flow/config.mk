@@ -74,6 +74,7 @@ export CE_CORE_MARGIN   = 15.0
 export CE_CHANNEL       = 30.0
 export CE_PIN_HALO      = 40.0
 export CE_SIDE_HALO     = 10.0
+export CE_PLACED_CELLS  = 105000
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -114,6 +115,8 @@ export GPL_TIMING_DRIVEN = 0
 # ====================================================================
 
 export CTS_CLUSTER_SIZE       = 8
+export CE_CLOCK_MAX_INSERTION = 2.5
+export CE_CLOCK_MAX_SKEW      = 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
