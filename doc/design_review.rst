@@ -64,9 +64,9 @@ named by their plusargs (``+test=NAME``).
      - High
      - East column sized by its contents, band sizes from synthesized
        area.
-     - Run place_01: region densities 0.66 to 0.71. Runs route_01 and
-       route_02 showed the walls of segment pairs congest global routing,
-       which stays open.
+     - Run place_01: region densities 0.66 to 0.71. The floorplan was
+       reworked later (Table 4), and runs place_07 and route_06 route
+       without overflow.
    * - R6
      - Sizing by synthesized count picks TAPS = 6, which places far over
        105,000 cells.
@@ -173,3 +173,83 @@ Table 3 gives the lesser findings and their fixes.
      - Out-of-range pitch, index wrap, missing B_DLY, reset at the outputs.
      - ERROR on an out-of-range pitch, index modulo 2^24, pins corrected,
        reset behaviour in the integration notes.
+
+4. Floorplan rework
+===================
+
+The reworked floorplan (specification, section 9) was reviewed against
+the requirements and the specification alone, with the macro sizes of
+the kit. Table 4 gives the findings, and the run or change that answers
+each. Sign-off figures are those of run route_06.
+
+.. list-table:: Table 4. Floorplan findings
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - pix_in_ready (5.10 ns output delay) leaves 2.51 ns for clock
+       insertion, clock-to-output and wire, against an estimated
+       arrival of 2.75 to 3.25 ns from a root at the south-east.
+     - High
+     - None needed: port budgets count from the mean clock arrival,
+       so the insertion cancels. Insertion is held to 2.5 ns
+       (section 10).
+     - Sign-off slack 42 of 42 items, setup +0.420 ns; make
+       check-clocks.
+   * - F2
+     - The bank kernel had 0.003 ns of slack in trial synthesis, and
+       5% OCV costs 0.25 to 0.37 ns.
+     - High
+     - None needed: sign-off with 5% derates meets setup.
+     - Sign-off slack, func slow corner.
+   * - F3
+     - 126 pins in a south gap of about 111 um.
+     - Medium
+     - The scan pins leave on the west and east edges, so 94 pins use
+       the gap of 114.6 um.
+     - make check (pin-sides), routing with no violation.
+   * - F4
+     - No block share of the IR drop, current or strap sizes.
+     - Medium
+     - Section 10 states the straps and the 3% share.
+     - Sign-off ir: 0.18% (2.1 mV) at 62.6 mW.
+   * - F5
+     - The west column from row to row may not hold the bands of taps
+       0, 1, 4, 5 and 6.
+     - Low
+     - Band heights come from the synthesized area, tap 5's region is
+       1.25 segments wide, and the floorplan script stops if they do
+       not fit.
+     - make check (regions).
+   * - F6
+     - Tap 4's stream must reach segment 5 around the west pair
+       through a narrow slot beside the region map.
+     - Low
+     - The slot is 30 um, and the stream is one 32-bit word.
+     - Routing with no violation and no overflow.
+   * - F7
+     - The specification and the memory plan name the segment macros
+       differently.
+     - Low
+     - One name, as the netlist has it.
+     - Specification, section 8.
+   * - F8
+     - A segment delay of 8 words is stated, but 10 words stand in
+       registers.
+     - Low
+     - The section states the delays that the pitch range needs (16 to
+       510 words).
+     - Specification, section 5.1.
+   * - F9
+     - Section 10 placed the fabric registers in an east column that
+       no longer exists, and no coordinates are given.
+     - Low
+     - Wording corrected; the floorplan script places every macro by
+       query and the placement check holds the result.
+     - make check (orientation, channels, keep-outs).
+

@@ -471,12 +471,28 @@ domain each, after the final global placement.
 
 The clk_pix tree serves about 8,600 registers, behind clock gates on every
 stage group of the aligners, banks, sorters and compare, and 13 macro
-clock pins (run place_01). Leaves carry at most eight sinks, the fanout limit of the
+clock pins. Leaves carry at most eight sinks, the fanout limit of the
 kit's Liberty. The clk_fab tree serves about 830 registers of the fabric
-side.
+side. Both roots enter at the south pins east of the south row.
 
-Power is Metal1 rails, Metal4 and Metal5 straps, and TopMetal1 straps
-(4.4 um at a 75.6 um pitch) that are the block's supply pins. Metal5
-stripes at a 20 um pitch cross each macro's VDD!, VDDARRAY! and VSS!
-stripes on Metal4. Nothing is drawn on TopMetal2, which belongs to the
-chip.
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay itself costs no port time. It is held to 2.5 ns at the
+slow corner (a third of the pixel period), and the spread of arrivals
+among the registers of one clock to 0.5 ns, which leaves the
+multiply-add kernel of the banks its margin. Table 12 gives the figures
+of run route_06 at the slow corner, on placement estimates.
+
+=======  ====================  ==========  ==========
+Clock    Insertion (ns)        Skew (ns)   Limit (ns)
+=======  ====================  ==========  ==========
+clk_pix  1.53 to 1.84          0.32        2.5, 0.5
+clk_fab  1.06 to 1.20          0.14        2.5, 0.5
+=======  ====================  ==========  ==========
+
+Power is Metal1 rails, Metal4 straps (1.0 um at 75.6 um), Metal5 straps
+(2.2 um at 60.48 um) and TopMetal1 straps (4.4 um at 75.6 um) that are
+the block's supply pins. Metal5 stripes (2.0 um at 20 um) cross each
+macro's VDD!, VDDARRAY! and VSS! stripes on Metal4. Nothing is drawn on
+TopMetal2, which belongs to the chip. The block's share of the static
+IR drop is 3% per rail, fed where the chip's TopMetal2 straps cross the
+block's pins as the integration notes state.
