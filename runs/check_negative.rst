@@ -40,8 +40,52 @@ Lines of the check on the wrong input::
                        layers Metal2 Metal3; wrong: 1 {pix_in_data[0] south}
     2 failed
 
-3. Not checked
+3. Later checks
+===============
+
+Table 2 gives the checks added with the reworked floorplan and the
+wrong input that each was seen to fail on. The wrong inputs are made in
+the build folder and not kept.
+
+.. list-table:: Table 2. Later checks on a wrong input
+   :header-rows: 1
+
+   * - Check
+     - Wrong input
+     - Result
+   * - regions (make check)
+     - Placed DEF of run place_03, which has no regions, against the
+       regions of place_07
+     - FAIL, 10 regions under 90% (tap2 0.056, sorters 0.018)
+   * - chains (make check)
+     - Placed DEF of run place_06t, stitched in the old order
+     - FAIL, mean links of 355 to 439 um against 40 um
+   * - cells (make check)
+     - Placed DEF of run route_06 with every buffer and inverter taken
+       out of its components and nets (a Python filter)
+     - FAIL, 73,207 cells against about 105,000
+   * - make check-clocks
+     - Clock tree database of run route_02
+     - FAIL clk_pix, insertion 1.570 to 7.646 ns, skew 6.076 ns
+   * - make check-netlists
+     - Synthesized netlist with u_candidate_fifo.u_ram_low turned into
+       RM_IHPSG13_2P_512x32_c2_bm_bist by sed; a missing file
+     - FAIL, withdrawn or unknown macro; FAIL, no such file
+   * - make scan-sim-negative
+     - Routed netlist with one scan input of chain 3 tied low, and with
+       two scan inputs of chain 3 swapped
+     - SCAN FAIL for both
+   * - make x-sim-negative
+     - Routed netlist with the reset pin of run_busy's register left
+       open
+     - XCHECK FAIL, run_busy unknown
+   * - make equiv-negative
+     - Routed netlist with one NAND2 before cand_data turned into a
+       NOR2
+     - NOT-EQUIVALENT at that gate
+
+4. Not checked
 ==============
 
-Faults in the scan chains, the keep-outs and the routing layers were
-not put in, so those checks were seen to pass only.
+Faults in the keep-outs and the routing layers were not put in, so
+those checks were seen to pass only.

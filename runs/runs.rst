@@ -9,7 +9,7 @@ Layout runs
 
 Table 1 lists every layout run that decided something. Slack is in ns
 at the slow corner (setup) and the fast corner (hold), from the flow's
-own reports. Overflow is the global router's total congestion count.
+own reports unless marked as sign-off's. Overflow is the global router's total congestion count.
 Area is the standard-cell area reported by the flow.
 
 .. list-table:: Table 1. Runs
@@ -75,3 +75,43 @@ Area is the standard-cell area reported by the flow.
      - n/a
      - n/a
      - route_01.rst
+   * - place_02 to place_06t
+     - trials of the reworked floorplan before 6a6f38c
+     - Placement and global route of the placement
+     - n/a
+     - n/a
+     - n/a
+     - 74,804 to 133,459
+     - n/a
+     - n/a
+     - route_05.rst
+   * - place_07
+     - 6a6f38c
+     - Placement and global route of the placement
+     - +0.533
+     - 0.0
+     - +0.018
+     - 0
+     - n/a
+     - n/a
+     - route_05.rst
+   * - route_05
+     - 5a055c5
+     - GDS, whole sign-off (FAIL: rtl, structure, slack, record)
+     - +0.356 (sign-off)
+     - 0.0
+     - -0.141 (shift, sign-off)
+     - 6
+     - 0
+     - 1,470,450 (65.4%)
+     - route_05.rst
+   * - route_06
+     - 8888b07
+     - GDS, whole sign-off (PASS)
+     - +0.420 (sign-off)
+     - 0.0
+     - +0.044 (sign-off)
+     - 7
+     - 0
+     - 1,476,415 (65.5%)
+     - route_06.rst
