@@ -10,43 +10,58 @@ loads the pitch, the coefficients and the map. The block is one flat level
 on IHP SG13G2 with 11 SRAM macros: eight single-port 256x64 line segments,
 a single-port 512x32 region map and two two-port 256x32 FIFO halves.
 
-![Placement of run place_01](runs/place_01.png)
+![Routed layout of run route_06](runs/route_06.png)
 
-The picture is the placement of run place_01: the four back-to-back
-segment pairs at the west, the region map over the FIFO pair in the east
-column.
+The picture is the routed layout of run route_06: segment rows along the
+north and south edges, segments 4 and 5 back to back at the west edge,
+the region map beside them and the FIFO pair at the east edge.
 
 ## Status
 
-Figures come from commit 62438e9 (layout) and the bench at commit
-fa19dc6 or later, as each row names. The design is not signed off.
+The design is signed off: the whole `signoff run` on run route_06
+(layout of commit 8888b07) ended with SIGNOFF PASS, and the project's
+own checks pass on the same layout. Figures come from that run unless
+the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock, slow corner | 7.843 ns | setup WNS +0.049 ns at placement; -1.40 ns after the clock tree | place_01, route_02 |
-| Hold, fast corner | 0 ns or better | +0.015 ns at placement (ideal clocks) | place_01 |
+| Pixel clock, slow corner | 7.843 ns | setup slack +0.420 ns (sign-off, extracted, 5% derates) | route_06 |
+| Hold, every mode and corner | 0 ns or better | +0.044 ns (fast corner) | route_06 |
 | Throughput | 4.0 pixels per cycle | 4.000 | bench, +test=workload |
 | Latency after the pixel four pitches ahead | constant, at most 15 | 15 in every run, spread 0 | bench, every run with cand_ready high |
-| Cells as placed | about 105,000 | 106,055 at TAPS = 4 | place_01 |
-| Macros | 11 of the new release | 11, no withdrawn macro in the memory set | place_01 |
-| Die | 1.6:1, 62% start, within 7 mm2 | 2504.6 x 1568.7 um (1.597), 3.93 mm2, 62% at the floorplan | place_01 |
-| Routing | Metal1 to TopMetal1 | global route overflows (walls of segment pairs) | route_01, route_02 |
-| Scan | full scan, 16 chains | 9,426 scan flops in 16 chains, one domain each | place_01 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off function run |
-| Static IR drop | 3% per rail | not yet measured | |
-| DRC, LVS | clean | not yet run | |
+| Cells as placed | about 105,000 | 98,271 (95,904 before the tree and repair) | route_06 |
+| Macros | 11 of the new release | 11, none withdrawn in any netlist | route_06, make check-netlists |
+| Die | 1.6:1, 62% start, within 7 mm2 | 2504.6 x 1568.7 um (1.597), 3.93 mm2, 62% at the floorplan | route_06 |
+| Routing | Metal1 to TopMetal1, clean | 0 router violations, 0 DRC, LVS clean, antennas clean | route_06 |
+| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix 1.53 to 1.84 ns, clk_fab 1.06 to 1.20 ns | route_06, make check-clocks |
+| Static IR drop | 3% per rail | 0.19% (2.3 mV) at 62.8 mW | route_06 |
+| Scan | full scan, 16 chains | 9,426 scan flops, 16 chains, shift simulated through each | route_06, make scan-sim |
+| Coverage | 90% of lines and branches | 99.4%, 99.3% | route_06 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | route_06 |
+| Equivalence | layout netlist equal to the RTL | proved (scan_en held at 0) | route_06, make equiv |
 
-What is closed: the specification, reference model, RTL at full size,
-the bench (twelve runs, all passing on the RTL), constraints by mode,
-synthesis and a placement that meets timing at the slow corner on the
-planned floorplan, with the floorplan and scan targets held.
+RTL freeze: the RTL is frozen as of commit 1ee2a0b; its files last
+changed in commit 1bfd0b8. A later RTL change must name the report,
+review finding or failing test that needs it.
 
-What is open, and listed in signoff/pending where sign-off judges it:
-global routing overflows on the planned floorplan (runs/route_01.rst),
-setup after the clock tree, and everything
-after routing (sign-off timing with parasitics, power, IR drop, DRC,
-LVS, hand-off views). The locked size limit states 210,000 cells against
-the requirements' 105,000 as placed, which signoff/pending records.
+What is closed: the specification, reference model, RTL, the bench,
+constraints by mode, the floorplan, scan, clock trees, routing, GDS and
+the hand-off views, with sign-off passing on the routed layout.
+
+What is open or not checked: the locked size limit states 210,000 cells
+against the requirements' 105,000 as placed, which signoff/pending
+records. Three mutants survive (the low magnitude bits of the
+difference, the first stage of the pixel reset synchronizer without its
+reset, the group-0 map read in the warm-up). The decks ran without the
+kit's extra rules and without density, and LVS takes the SRAMs as black
+boxes. The rtl check rests 1,090 of 31,407 compare points of the
+interpolator arithmetic on random runs. The supply feed points assume
+the chip's TopMetal2 straps stated in the integration notes, which chip
+integration must confirm. The gate-level runs start both resets
+together from X; each reset alone and scan capture cycles are not
+simulated. An unwritten region map lets X reach the outputs in
+simulation, so software writes every map entry of the repeat cell
+before the first run.
 
 ## Layout of the repository
 
@@ -56,12 +71,13 @@ the requirements' 105,000 as placed, which signoff/pending records.
 | tb/ | Self-checking top-level testbench |
 | model/ | Bit-exact reference model and its test |
 | tests/cases/ | Bench cases, generated by tests/cases/gen_cases.py |
+| tests/gates/ | Scan shift and reset X testbenches of the layout netlist |
 | constraints/ | SDC by mode: func, shift, and the flow's own |
-| flow/ | Layout settings and hooks: floorplan, macros, regions, pins, grid, scan, checks |
+| flow/ | Layout settings and hooks: floorplan, macros, regions, pins, grid, scan, checks, views |
 | tools/ | Tool-specific commands, synthesis script and versions (tools/README.rst) |
 | signoff/ | Sign-off configuration, locked limits and open items |
-| doc/ | Specification, interface, design review |
-| runs/ | Run table and run records |
+| doc/ | Specification, interface, design review, memory plan, integration notes |
+| runs/ | Run table, run records and sign-off figures |
 
 ## Tools
 
@@ -74,10 +90,13 @@ and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model test, sign-off lock, design, bench and mutants, synthesis and placement, the placed-design and slack checks, and the early sign-off run |
-| `make place` | Synthesis, floorplan and placement, each stage saved under build/ |
-| `make route` | Clock tree and global and detailed routing |
-| `make check` | The placed design against the floorplan and scan targets |
-| `make function` | Sign-off of the RTL: lock, design, bench and mutants |
+| `make ci` | The test command: model test, sign-off of the RTL (lock, design, bench, mutants, coverage), the flow to GDS, the placed-design, slack, clock and netlist checks, the early sign-off run, the routed sign-off checks, equivalence and both gate-level runs |
+| `make final` | Synthesis, floorplan, placement, clock tree, routing and GDS, each stage saved under build/ |
+| `make check` | The placed design against the floorplan, cell count and scan targets |
+| `make check-clocks`, `make check-netlists` | Clock insertion and skew; the memory set of every netlist |
+| `make scan-sim`, `make x-sim`, `make equiv` | Scan shift through every chain, reset from X, equivalence with the RTL |
+| `make views` | Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
+| `make power-sources` | Supply feed points of the sign-off configuration from the routed layout |
+| `make signoff` | Every level from a clean checkout to GDS, the own checks, then the whole sign-off |
 
 `make ci` is what continuous integration runs (`.ci/run`).
