@@ -13,9 +13,28 @@ Integration notes
 The compare engine is one flat hard block, ``compare_engine``, with
 pins on Metal2 and Metal3 and supply pins on TopMetal1. TopMetal2 is
 left to the chip. Every interface lies on one edge: the pixel input on
-the west edge in the north band, the candidate output on the east edge,
-and the AHB-Lite target, run control, clocks, resets and test ports on
-the south edge.
+the west edge above the west segment pair, the candidate output on the
+east edge in the channel of the FIFO pair, and the AHB-Lite target, run
+control, clocks, resets and test enables on the south edge east of the
+south segment row. Scan inputs and outputs of the clk_pix chains leave
+on the west edge, those of the clk_fab chains on the east edge.
+
+make views writes the hand-off views of the routed block, which Table 1
+lists. The Liberty models are written one corner to a session, from the
+functional constraints without the driving cell, so that each corner
+keeps its own clock-to-output times.
+
+=======================  ============================================
+File                     Contents
+=======================  ============================================
+compare_engine.gds       Layout with the kit's SRAM layouts merged
+compare_engine.lef       Abstract with pins and obstructions
+compare_engine_slow.lib  Timing model, slow corner (1.08 V, 125 C)
+compare_engine_fast.lib  Timing model, fast corner (1.32 V, -40 C)
+compare_engine.v         Routed netlist
+compare_engine.spef      Parasitics, nominal extraction rules
+compare_engine.sdc       Functional constraints as read on the layout
+=======================  ============================================
 
 2. Clocks and resets
 ====================
@@ -45,7 +64,7 @@ every VDD strap lies 37.8 um east of a VSS strap, so the die's width of
 
 The chip's TopMetal2 straps run east to west across these pins and feed
 them through vias where they cross. The block is signed off with the
-TopMetal2 straps that Table 1 gives. They repeat the TopMetal1 pattern
+TopMetal2 straps that Table 2 gives. They repeat the TopMetal1 pattern
 across the height, with the first VSS strap centred 13.6 um above the
 core's south edge (y = 15.12 um). Within the die's height of 1568.7 um
 this gives 11 VSS and 10 VDD straps, and every crossing of straps of one
@@ -53,7 +72,7 @@ net is a feed point. The sign-off configuration lists them as the
 supply sources, written from the routed layout by make power-sources
 (363 on VSS and 330 on VDD in run route_05).
 
-Table 1 gives the supply straps on both sides of the block boundary.
+Table 2 gives the supply straps on both sides of the block boundary.
 
 ==========  ===========  ==========  =========================  =========================
 Layer       Direction    Pitch (um)  VSS centres (um)           VDD centres (um)
@@ -70,14 +89,18 @@ sections. A chip grid with closer TopMetal2 straps only lowers the drop.
 A coarser grid, or one at other heights, needs the IR check run again
 with its own crossings, and so does a new floorplan.
 
-The static IR drop limit of 3% per rail is the block's share. The IR
-check has not been run yet, because it needs the routed layout and the
-power of the workload run on its netlist.
+The static IR drop limit of 3% per rail is the block's share. With
+these feed points the block drops 0.19% (2.3 mV) at the 62.8 mW of the
+workload (sign-off of run route_06).
 
 4. Software
 ===========
 
-After a pixel reset the engine must be applied again. After a request
+The region map has no reset, so software writes every map entry of the
+repeat cell before the first run. An unwritten entry gives an arbitrary
+threshold in silicon, and an unknown one in gate-level simulation,
+which then reaches the candidate stream and the input ready. After a
+pixel reset the engine must be applied again. After a request
 time-out (a stopped pixel clock) every apply and map access is refused
 until a pixel reset. The register map and every response are in the
 interface document.
