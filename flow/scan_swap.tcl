@@ -44,3 +44,10 @@ puts "Scan swap: $swapped flops replaced by sg13g2_sdfrbp_1, $remaining other fl
 if {$remaining > 0} {
   utl::error FLW 930 "$remaining flops are of a kind that the swap does not handle"
 }
+
+# The swap destroys the flops that the constraints name, and the copy of
+# the constraints written after the floorplan would drop every exception
+# on them (the crossing bounds among them), so that placement repair
+# times the crossings as plain transfers. They are read again on the new
+# flops.
+read_sdc $::env(CE_SDC_FILE)
