@@ -364,6 +364,7 @@ module compare_engine_tb;
   logic [31:0] transfer_rdata [MAX_TRANSFERS];
   int          transfer_resp  [MAX_TRANSFERS];
   int          transfer_waits [MAX_TRANSFERS];
+  realtime     transfer_start [MAX_TRANSFERS];
   bit          fab_reset_seen;
   bit          pix_reset_seen;
 
@@ -466,6 +467,7 @@ module compare_engine_tb;
           transfer_resp[data_phase]  = hresp ? ERROR : OKAY;
           transfer_rdata[data_phase] = hrdata;
         end
+        if (addr_phase >= 0) transfer_start[addr_phase] = $realtime;
         data_phase = addr_phase;
         #(DRIVE_NS);
         hwdata = (data_phase >= 0 && transfer_write[data_phase]) ? transfer_wdata[data_phase] : $urandom;
@@ -1118,6 +1120,76 @@ module compare_engine_tb;
     if (running && !last_rdata[0]) fail($sformatf("%s: BUSY reads 0 after fabric reset during a run", what));
   endtask
 
+  // ------------------------------------------------------------------
+  // Pixel reset release seen in STATUS
+  // ------------------------------------------------------------------
+
+  localparam int STATUS_READS = 10;
+
+  realtime fab_edge_ns;
+
+  always @(posedge clk_fab) fab_edge_ns = $realtime;
+
+  // Releases a held rst_pix_n where a clk_fab edge falls 2 to 5.8 ns
+  // before the second clk_pix edge after the release. A pixel domain that
+  // left reset one clk_pix edge early would then clear PIX_RESET one
+  // clk_fab cycle early.
+  task automatic release_pixel_reset_timed(input string what);
+    real     pix_ns;
+    realtime edge_ns;
+    realtime lead_ns;
+    realtime domain_ns;
+    realtime after_ns;
+    int      first_clear;
+
+    // release point
+    pix_ns = (pix_low_ps + pix_high_ps) / 1000.0;
+    forever begin
+      @(posedge clk_pix);
+      edge_ns = $realtime;
+      lead_ns = edge_ns + 2.0 * pix_ns - fab_edge_ns;
+      lead_ns = lead_ns - FAB_NS * $floor(lead_ns / FAB_NS);
+      if (lead_ns >= 2.0 && lead_ns <= 5.8) break;
+    end
+    #2.0;
+    rst_pix_n = 1;
+
+    // back-to-back STATUS reads across the release
+    transfers_clear();
+    for (int k = 0; k < STATUS_READS; k++) transfer_add(0, ADDR_STATUS, 0, 3'd2);
+    ahb_start(0);
+    repeat (2) @(posedge clk_pix);
+    domain_ns = $realtime;
+    ahb_wait();
+
+    first_clear = -1;
+    for (int k = 0; k < transfer_count; k++) begin
+      logic [2:0] status;
+      status = transfer_rdata[k][2:0];
+      if (transfer_resp[k] != OKAY || transfer_waits[k] != 0)
+        fail($sformatf("%s: STATUS read %0d gave %s after %0d waits", what, k, resp_name(transfer_resp[k]),
+                       transfer_waits[k]));
+      if (first_clear < 0 && status == 3'b000) first_clear = k;
+      if (first_clear < 0 && status != 3'(STATUS_PIX_RESET))
+        fail($sformatf("%s: STATUS read %0d returned %03b before the release reached it", what, k, status));
+      if (first_clear >= 0 && status != 3'b000)
+        fail($sformatf("%s: STATUS read %0d returned %03b after PIX_RESET had cleared", what, k, status));
+    end
+    if (first_clear <= 0)
+      fail($sformatf("%s: STATUS reads did not span the release (first clear read %0d)", what, first_clear));
+
+    // The domain leaves reset at the second clk_pix edge after the
+    // release. Two clk_fab stages and the STATUS register in the address
+    // phase follow, so the first clear read has its address phase at the
+    // third clk_fab edge after that, 20 to 30 ns later.
+    after_ns = transfer_start[first_clear] - domain_ns;
+    if (first_clear > 0 && (after_ns <= 2.0 * FAB_NS || after_ns > 3.0 * FAB_NS))
+      fail($sformatf("%s: PIX_RESET cleared in the read with address phase %0.3f ns after the domain left reset",
+                     what, after_ns));
+    pass_check("pixel reset release", $sformatf("PIX_RESET low from the read %0.3f ns after the second clk_pix edge",
+                                                after_ns));
+  endtask
+
   // ==================================================================
   // Test: workload
   // ==================================================================
@@ -1738,9 +1810,7 @@ module compare_engine_tb;
       ahb_single(0, map_addr(3), 0, 3'd2);
       if (last_resp != ERROR || last_waits > 8)
         fail($sformatf("map read during pixel reset gave %s after %0d waits", resp_name(last_resp), last_waits));
-      #($urandom_range(9999, 0) / 1000.0);
-      rst_pix_n = 1;
-      repeat (6) @(posedge clk_fab);
+      release_pixel_reset_timed("long pixel reset");
       wait_status(3'b000, 3'b111, 10, "STATUS after pixel reset");
       settle_pix(200);
       if (run_busy || pix_in_ready) fail("run started after pixel reset without a new apply");
