@@ -70,7 +70,7 @@ core's south edge (y = 15.12 um). Within the die's height of 1568.7 um
 this gives 11 VSS and 10 VDD straps, and every crossing of straps of one
 net is a feed point. The sign-off configuration lists them as the
 supply sources, written from the routed layout by make power-sources
-(363 on VSS and 330 on VDD in run route_05).
+(363 on VSS and 330 on VDD in runs route_05 to route_07).
 
 Table 2 gives the supply straps on both sides of the block boundary.
 
@@ -90,8 +90,8 @@ A coarser grid, or one at other heights, needs the IR check run again
 with its own crossings, and so does a new floorplan.
 
 The static IR drop limit of 3% per rail is the block's share. With
-these feed points the block drops 0.19% (2.3 mV) at the 62.8 mW of the
-workload (sign-off of run route_06).
+these feed points the block drops 0.20% (2.4 mV) at the 63.5 mW of the
+workload (sign-off of run route_07).
 
 4. Software
 ===========

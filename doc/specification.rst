@@ -480,13 +480,13 @@ insertion delay itself costs no port time. It is held to 2.5 ns at the
 slow corner (a third of the pixel period), and the spread of arrivals
 among the registers of one clock to 0.5 ns, which leaves the
 multiply-add kernel of the banks its margin. Table 12 gives the figures
-of run route_06 at the slow corner, on placement estimates.
+of run route_07 at the slow corner, on placement estimates.
 
 =======  ====================  ==========  ==========
 Clock    Insertion (ns)        Skew (ns)   Limit (ns)
 =======  ====================  ==========  ==========
-clk_pix  1.53 to 1.84          0.32        2.5, 0.5
-clk_fab  1.06 to 1.20          0.14        2.5, 0.5
+clk_pix  1.65 to 1.99          0.34        2.5, 0.5
+clk_fab  0.98 to 1.11          0.13        2.5, 0.5
 =======  ====================  ==========  ==========
 
 Power is Metal1 rails, Metal4 straps (1.0 um at 75.6 um), Metal5 straps

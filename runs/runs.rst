@@ -115,3 +115,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,476,415 (65.5%)
      - route_06.rst
+   * - route_07
+     - 6a0aab5
+     - GDS, whole sign-off (PASS)
+     - +0.276 (sign-off)
+     - 0.0
+     - +0.028 (sign-off)
+     - 2
+     - 0
+     - 1,477,865 (65.6%)
+     - route_07.rst

@@ -1,17 +1,17 @@
 name,figure,value
 compare_engine,bench_latency_cycles,15
 compare_engine,bench_pixels_per_cycle,4
-compare_engine,cell_area_um2,1.47642e+06
+compare_engine,cell_area_um2,1.47787e+06
 compare_engine,core_area_um2,3.80603e+06
 compare_engine,die_area_um2,3.92903e+06
 compare_engine,excepted_endpoints,1676
 compare_engine,exceptions,13
-compare_engine,hold_slack_ns,0.044414
+compare_engine,hold_slack_ns,0.028372
 compare_engine,latency_spread_cycles,0
 compare_engine,max_delays_ns,7.843
 compare_engine,period_ns,7.843
-compare_engine,power_mw,62.7902
-compare_engine,setup_slack_ns,0.419994
+compare_engine,power_mw,63.4501
+compare_engine,setup_slack_ns,0.275507
 compare_engine,synth_cells,82825
 compare_engine,timed_endpoints,50977
-compare_engine,wire_length_um,4.94355e+06
+compare_engine,wire_length_um,4.93367e+06

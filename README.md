@@ -10,35 +10,35 @@ loads the pitch, the coefficients and the map. The block is one flat level
 on IHP SG13G2 with 11 SRAM macros: eight single-port 256x64 line segments,
 a single-port 512x32 region map and two two-port 256x32 FIFO halves.
 
-![Routed layout of run route_06](runs/route_06.png)
+![Routed layout of run route_07](runs/route_07.png)
 
-The picture is the routed layout of run route_06: segment rows along the
+The picture is the routed layout of run route_07: segment rows along the
 north and south edges, segments 4 and 5 back to back at the west edge,
 the region map beside them and the FIFO pair at the east edge.
 
 ## Status
 
-The design is signed off: the whole `signoff run` on run route_06
-(layout of commit 8888b07) ended with SIGNOFF PASS, and the project's
+The design is signed off: the whole `signoff run` on run route_07
+(layout of commit 6a0aab5) ended with SIGNOFF PASS, and the project's
 own checks pass on the same layout. Figures come from that run unless
 the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock, slow corner | 7.843 ns | setup slack +0.420 ns (sign-off, extracted, 5% derates) | route_06 |
-| Hold, every mode and corner | 0 ns or better | +0.044 ns (fast corner) | route_06 |
+| Pixel clock, slow corner | 7.843 ns | setup slack +0.276 ns (sign-off, extracted, 5% derates) | route_07 |
+| Hold, every mode and corner | 0 ns or better | +0.028 ns (fast corner) | route_07 |
 | Throughput | 4.0 pixels per cycle | 4.000 | bench, +test=workload |
 | Latency after the pixel four pitches ahead | constant, at most 15 | 15 in every run, spread 0 | bench, every run with cand_ready high |
-| Cells as placed | about 105,000 | 98,271 (95,904 before the tree and repair) | route_06 |
-| Macros | 11 of the new release | 11, none withdrawn in any netlist | route_06, make check-netlists |
-| Die | 1.6:1, 62% start, within 7 mm2 | 2504.6 x 1568.7 um (1.597), 3.93 mm2, 62% at the floorplan | route_06 |
-| Routing | Metal1 to TopMetal1, clean | 0 router violations, 0 DRC, LVS clean, antennas clean | route_06 |
-| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix 1.53 to 1.84 ns, clk_fab 1.06 to 1.20 ns | route_06, make check-clocks |
-| Static IR drop | 3% per rail | 0.19% (2.3 mV) at 62.8 mW | route_06 |
-| Scan | full scan, 16 chains | 9,426 scan flops, 16 chains, shift simulated through each | route_06, make scan-sim |
-| Coverage | 90% of lines and branches | 99.4%, 99.3% | route_06 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | route_06 |
-| Equivalence | layout netlist equal to the RTL | proved (scan_en held at 0) | route_06, make equiv |
+| Cells as placed | about 105,000 | 98,862 (95,224 before the tree and repair) | route_07 |
+| Macros | 11 of the new release | 11, none withdrawn in any netlist | route_07, make check-netlists |
+| Die | 1.6:1, 62% start, within 7 mm2 | 2504.6 x 1568.7 um (1.597), 3.93 mm2, 62% at the floorplan | route_07 |
+| Routing | Metal1 to TopMetal1, clean | 0 router violations, 0 DRC, LVS clean, antennas clean | route_07 |
+| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix 1.65 to 1.99 ns (skew 0.34), clk_fab 0.98 to 1.11 ns (skew 0.13) | route_07, make check-clocks |
+| Static IR drop | 3% per rail | 0.20% (2.4 mV) at 63.5 mW | route_07 |
+| Scan | full scan, 16 chains | 9,426 scan flops, 16 chains, shift simulated through each | route_07, make scan-sim |
+| Coverage | 90% of lines and branches | 99.4%, 99.3% | bench of commit bd922a2 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | bench of commit bd922a2 |
+| Equivalence | layout netlist equal to the RTL | proved (scan_en held at 0) | route_07, make equiv |
 
 RTL freeze: the RTL is frozen as of commit 1ee2a0b; its files last
 changed in commit 1bfd0b8. A later RTL change must name the report,
@@ -50,9 +50,10 @@ the hand-off views, with sign-off passing on the routed layout.
 
 What is open or not checked: the locked size limit states 210,000 cells
 against the requirements' 105,000 as placed, which signoff/pending
-records. Three mutants survive (the low magnitude bits of the
-difference, the first stage of the pixel reset synchronizer without its
-reset, the group-0 map read in the warm-up). The decks ran without the
+records. Two mutants survive, and neither changes an output: bit 1 of
+the difference's magnitude, which the threshold compare never reads,
+and the group-0 map read at run start, whose group has no valid lane
+(runs/route_07.rst); sign-off's own proofs of them did not finish. The decks ran without the
 kit's extra rules and without density, and LVS takes the SRAMs as black
 boxes. The rtl check rests 1,090 of 31,407 compare points of the
 interpolator arithmetic on random runs. The supply feed points assume
