@@ -10,7 +10,8 @@ Integration notes
 1. Block
 ========
 
-The compare engine is one flat hard block, ``compare_engine``, with
+The compare engine is one flat hard block, ``compare_engine``, timed
+whole at sign-off, so no flat timing across a hierarchy applies. It has
 pins on Metal2 and Metal3 and supply pins on TopMetal1. TopMetal2 is
 left to the chip. Every interface lies on one edge: the pixel input on
 the west edge above the west segment pair, the candidate output on the

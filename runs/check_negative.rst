@@ -53,6 +53,14 @@ the build folder and not kept.
    * - Check
      - Wrong input
      - Result
+   * - utilization (make check)
+     - Floorplan of the same netlist sized at 50% (CE_UTILIZATION=0.50),
+       checked against the 62% target
+     - FAIL, 0.514 of the core
+   * - die (make check)
+     - Placed DEF of run route_07 with the die widened to 3504.6 um by
+       sed on DIEAREA
+     - FAIL, aspect 2.234, 5.498 mm2
    * - regions (make check)
      - Placed DEF of run place_03, which has no regions, against the
        regions of place_07

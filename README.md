@@ -44,6 +44,9 @@ RTL freeze: the RTL is frozen as of commit 1ee2a0b; its files last
 changed in commit 1bfd0b8. A later RTL change must name the report,
 review finding or failing test that needs it.
 
+The block is one flat level, so flat timing across a hierarchy does not
+apply: sign-off times the whole block at once.
+
 What is closed: the specification, reference model, RTL, the bench,
 constraints by mode, the floorplan, scan, clock trees, routing, GDS and
 the hand-off views, with sign-off passing on the routed layout.
