@@ -59,7 +59,9 @@ and the group-0 map read at run start, whose group has no valid lane
 (runs/route_07.rst); sign-off's own proofs of them did not finish. The decks ran without the
 kit's extra rules and without density, and LVS takes the SRAMs as black
 boxes. The rtl check rests 1,090 of 31,407 compare points of the
-interpolator arithmetic on random runs. The supply feed points assume
+interpolator arithmetic on random runs. The plan's early clock branch for the region map's clock pin was not
+built; sign-off timing passes with the map on the common tree. The
+supply feed points assume
 the chip's TopMetal2 straps stated in the integration notes, which chip
 integration must confirm. The gate-level runs start both resets
 together from X; each reset alone and scan capture cycles are not
