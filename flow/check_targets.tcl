@@ -301,8 +301,6 @@ check pin-sides {
       set ok [expr {$side eq "west" && $y >= $pair_y1 && $y <= $north_y0}]
     } elseif {[string match cand_* $name]} {
       set ok [expr {$side eq "east"}]
-    } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
-      set ok [expr {$side in {west east}}]
     } else {
       set ok [expr {$side eq "south" && $x >= $south_x1}]
     }
@@ -312,7 +310,7 @@ check pin-sides {
   }
   set layers [lsort [dict keys $layers]]
   result pin-sides [expr {[llength $wrong] == 0 && $layers eq {Metal2 Metal3}}] \
-    "pix_in_* west over the west pair, cand_* east, scan west or east, others south east of the south row; layers $layers; wrong: [llength $wrong] [lrange $wrong 0 3]"
+    "pix_in_* west over the west pair, cand_* east, others south east of the south row; layers $layers; wrong: [llength $wrong] [lrange $wrong 0 3]"
 }
 
 # ====================================================================

@@ -28,7 +28,6 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
 set south_x1 0.0
-set south_y1 0.0
 set north_y0 $die_y1
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -40,11 +39,8 @@ foreach inst [$block getInsts] {
       set north_y0 [expr {min($north_y0, $y0)}]
     } elseif {$y0 < 50.0} {
       set south_x1 [expr {max($south_x1, [$box xMax] / double($dbu))}]
-      set south_y1 [expr {max($south_y1, $y1)}]
     } elseif {[$inst getOrient] eq "MX"} {
       set pair_y1 $y1
-    } else {
-      set pair_y0 $y0
     }
   }
   if {[string match RM_IHPSG13_2P_256x32_* $master]} {
@@ -68,23 +64,7 @@ set_io_pin_constraint -pin_names [ports_like $block {pix_in_*}] \
 set_io_pin_constraint -pin_names [ports_like $block {cand_*}] \
   -region [format "right:%.2f-%.2f" $fifo_y0 $fifo_y1]
 
-# Scan chains of each domain leave on the side of that domain's logic
-set pix_chains [expr {$::env(CE_SCAN_CHAINS) - $::env(CE_SCAN_FAB_CHAINS)}]
-set pix_scan {}
-set fab_scan {}
-for {set chain 0} {$chain < $::env(CE_SCAN_CHAINS)} {incr chain} {
-  if {$chain < $pix_chains} {
-    lappend pix_scan "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
-  } else {
-    lappend fab_scan "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
-  }
-}
-set_io_pin_constraint -pin_names [ports_like $block $pix_scan] \
-  -region [format "left:%.2f-%.2f" $south_y1 $pair_y0]
-set_io_pin_constraint -pin_names [ports_like $block $fab_scan] \
-  -region [format "right:%.2f-%.2f" $south_y1 [expr {$fifo_y0 - 150.0}]]
-
-# AHB-Lite target, run control, clocks, resets and test, south edge in
-# the gap east of the south row
-set_io_pin_constraint -pin_names [ports_like $block {h* clk_fab rst_fab_n run_* clk_pix rst_pix_n test_mode scan_en}] \
+# AHB-Lite target, run control, clocks, resets, test and scan, south
+# edge in the gap east of the south row
+set_io_pin_constraint -pin_names [ports_like $block {h* clk_fab rst_fab_n run_* clk_pix rst_pix_n test_mode scan_*}] \
   -region [format "bottom:%.2f-%.2f" $south_x1 $die_x1]
