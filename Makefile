@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_NAME).v $(wildcard constraints/*.sdc) f
                    $(addprefix flow/,floorplan_size.tcl scan_swap.tcl tracks.tcl routing.tcl units.tcl macros.tcl regions.tcl pdn.tcl)
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/global_place.tcl flow/pins.tcl flow/dont_use.tcl
 CTS_INPUTS   = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/post_cts.tcl $(wildcard constraints/*.sdc)
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/routing.tcl
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/routing.tcl flow/eco_hold.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk
 
 $(HASHES)/synth.sha: FORCE
@@ -85,8 +85,14 @@ $(RESULTS)/3_place.odb: $(HASHES)/place.sha
 $(RESULTS)/4_cts.odb: $(HASHES)/cts.sha
 	$(ORFS) do-cts
 
+# Detailed routing, then hold repair on the extracted routed layout
 $(RESULTS)/5_route.odb: $(HASHES)/route.sha
 	$(ORFS) do-route
+	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$@ ECO_SPEF=$(RESULTS)/5_4_eco.spef \
+	  REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(KIT_DIR) \
+	  $(LAYOUT_RUN) flow/eco_hold.tcl > $(LOGS)/5_4_eco_hold.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_4_eco_hold.log; exit 1; }
+	grep -A2 "^Slack" $(LOGS)/5_4_eco_hold.log
 
 $(RESULTS)/6_final.odb: $(HASHES)/final.sha
 	$(ORFS) do-finish do-gds

@@ -128,3 +128,6 @@ export TNS_END_PERCENT        = 100
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/routing.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# Hold repair on the extracted routed layout (flow/eco_hold.tcl)
+export CE_ECO_HOLD_MARGIN   = 0.05
