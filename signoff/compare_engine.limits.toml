@@ -105,3 +105,8 @@ max    = 15
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Outline at RTL freeze: 1.6:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 3930000
