@@ -193,9 +193,11 @@ function:
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES)
 
-# The routed layout's legality, wiring, supplies and timing. Sign-off
-# fails on a miss that signoff/pending does not list.
-ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack
+# The routed layout's legality, wiring, supplies and timing, and the
+# goals, which take the die area from the layout and the latency and
+# throughput from the bench. Sign-off fails on a miss that
+# signoff/pending does not list.
+ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack,bench,goals
 
 routed: $(RESULTS)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) \
