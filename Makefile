@@ -18,7 +18,7 @@ HASHES  := $(WORK_HOME)/hashes
 # Netlist of the gate-level simulations and the equivalence proof
 NETLIST ?= $(RESULTS)/6_final.v
 
-.PHONY: synth floorplan place cts route final check check-clocks check-netlists pictures timing FORCE
+.PHONY: synth floorplan place cts route final check check-clocks check-netlists check-netlists-negative pictures timing FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -128,9 +128,25 @@ check-clocks: $(RESULTS)/6_final.odb
 	  || { grep -E "^(PASS|FAIL)|failed|rror" $(REPORTS)/check_clocks.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(REPORTS)/check_clocks.log
 
-# No withdrawn or unknown macro in the synthesized or routed netlist
+# No withdrawn or unknown macro in the synthesized or routed netlist,
+# the GDS's cell list or the hand-off views
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+NETLIST_FILES = $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
+                $(wildcard views/*.lef views/*.lib $(VIEWS)/*.lef $(VIEWS)/*.lib)
+
 check-netlists: $(RESULTS)/6_final.odb
-	python3 flow/check_netlists.py $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/6_final.v
+	$(PYTHON_KLAYOUT) flow/check_netlists.py $(NETLIST_FILES)
+
+# Each kind of file with one withdrawn macro must fail the check
+STALE_DIR = $(REPORTS)/stale
+check-netlists-negative: $(RESULTS)/6_final.odb
+	mkdir -p $(STALE_DIR)
+	for file in $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(firstword $(wildcard views/*.lef)) $(firstword $(wildcard views/*.lib)); do \
+	  stale=$(STALE_DIR)/stale_$$(basename $$file); \
+	  $(PYTHON_KLAYOUT) flow/stale_macro.py $$file $$stale || exit 1; \
+	  if $(PYTHON_KLAYOUT) flow/check_netlists.py $$stale; then echo "NEGATIVE FAIL: $$stale passed"; exit 1; fi; \
+	done
+	@echo "NEGATIVE PASS: every stale copy failed"
 
 # Placed timing at both corners, held to zero slack
 check-slack:
