@@ -1030,7 +1030,68 @@ module compare_engine_tb;
     return 0;
   endfunction
 
-  function automatic void take_latency();
+  // ------------------------------------------------------------------
+  // Latency by case
+  // ------------------------------------------------------------------
+
+  localparam int MAX_CASES = 64;
+
+  int    case_count;
+  string case_name     [MAX_CASES];
+  int    case_pitch    [MAX_CASES];
+  int    case_finished [MAX_CASES];
+  int    case_timed    [MAX_CASES];
+  int    case_min      [MAX_CASES];
+  int    case_max      [MAX_CASES];
+
+  function automatic void note_case_latency(input int s);
+    int index;
+    index = -1;
+    for (int k = 0; k < case_count; k++)
+      if (case_name[k] == slot_name[s]) index = k;
+    if (index < 0) begin
+      if (case_count >= MAX_CASES) begin
+        $display("LATENCY overflow, case %s not counted", slot_name[s]);
+        return;
+      end
+      index = case_count;
+      case_count++;
+      case_name[index]     = slot_name[s];
+      case_pitch[index]    = int'(slot_config[s][0]);
+      case_finished[index] = 0;
+      case_timed[index]    = 0;
+      case_min[index]      = 1 << 30;
+      case_max[index]      = -1;
+    end
+    case_finished[index]++;
+    if (compare_latency_count == 0) return;
+    if (compare_latency_min < case_min[index]) case_min[index] = compare_latency_min;
+    if (compare_latency_max > case_max[index]) case_max[index] = compare_latency_max;
+    case_timed[index] += compare_latency_count;
+  endfunction
+
+  // One line per case that the test finished, and a total line even where
+  // it finished none, so that a log without latency lines is a fault.
+  function automatic void print_case_latency();
+    int finished;
+    int timed;
+    finished = 0;
+    timed    = 0;
+    for (int k = 0; k < case_count; k++) begin
+      if (case_timed[k] == 0)
+        $display("LATENCY case %s pitch %0.6f finished %0d timed 0", case_name[k], case_pitch[k] / 64.0,
+                 case_finished[k]);
+      else
+        $display("LATENCY case %s pitch %0.6f finished %0d timed %0d min %0d max %0d", case_name[k],
+                 case_pitch[k] / 64.0, case_finished[k], case_timed[k], case_min[k], case_max[k]);
+      finished += case_finished[k];
+      timed    += case_timed[k];
+    end
+    $display("LATENCY total cases %0d finished %0d timed %0d", case_count, finished, timed);
+  endfunction
+
+  function automatic void take_latency(input int s);
+    note_case_latency(s);
     if (compare_latency_count == 0) return;
     if (compare_latency_min < figure_latency_min) figure_latency_min = compare_latency_min;
     if (compare_latency_max > figure_latency_max) figure_latency_max = compare_latency_max;
@@ -1055,7 +1116,7 @@ module compare_engine_tb;
     if (aborted) fail($sformatf("%s: unexpected pixel reset", slot_name[s]));
     settle_pix(4);
     if (run_compare(s, latency, why)) fail(why);
-    take_latency();
+    take_latency(s);
     pass_check(what, {slot_name[s], ": ", run_detail(s, latency)});
   endtask
 
@@ -1066,7 +1127,7 @@ module compare_engine_tb;
     if (aborted) fail($sformatf("%s: unexpected pixel reset", slot_name[s]));
     settle_pix(4);
     if (run_compare(s, latency, why)) fail({what, ": ", why});
-    take_latency();
+    take_latency(s);
   endtask
 
   function automatic void print_latency_figure();
@@ -1913,7 +1974,7 @@ module compare_engine_tb;
       if (aborted) fail("unexpected pixel reset");
       settle_pix(4);
       if (!run_compare(s, 1, why)) begin
-        take_latency();
+        take_latency(s);
         applied_from_slot(s);
         return;
       end
@@ -2316,6 +2377,7 @@ module compare_engine_tb;
     figure_latency_min   = 1 << 30;
     figure_latency_max   = -1;
     figure_latency_count = 0;
+    case_count           = 0;
     applied_known        = 0;
     fabric_known         = 0;
     reference_taps = 8;
@@ -2365,6 +2427,7 @@ module compare_engine_tb;
 
     settle_pix(20);
     if (!fail_now) begin
+      print_case_latency();
       $display("bench: %0d clk_pix cycles", pix_cycle);
       $display("BENCH PASS");
       $finish;
