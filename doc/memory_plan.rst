@@ -53,6 +53,47 @@ those of the kit's LEF views.
 
 The macros cover 1.018 mm2 in all.
 
+Every macro has its pins on the bottom edge of its master, so R0 faces
+its pins south and MX faces them north. Table 2 gives the placement of
+each instance in the routed layout, with the lower left corner in die
+coordinates (the die is 2504.64 x 1568.70 um).
+
+.. list-table:: Table 2. Placement
+   :header-rows: 1
+
+   * - Instance
+     - Corner (um)
+     - Orientation
+     - Pins face
+   * - Segments 1, 2, 3
+     - (15.78, 1432.62), (802.98, 1432.62), (1590.18, 1432.62)
+     - R0
+     - South, the north band
+   * - Segment 4
+     - (15.78, 799.18)
+     - MX
+     - North, tap 4 over the west pair
+   * - Segment 5
+     - (15.78, 680.40)
+     - R0
+     - South, tap 5 under the west pair
+   * - Segments 6, 7, 8
+     - (15.78, 15.12), (802.98, 15.12), (1590.18, 15.12)
+     - MX
+     - North, the south band
+   * - Region map
+     - (830.34, 865.62)
+     - R0
+     - South, the compare stage
+   * - FIFO high half
+     - (1786.16, 536.76)
+     - MX
+     - North, into the 161.6 um channel
+   * - FIFO low half
+     - (1786.16, 835.38)
+     - R0
+     - South, into the same channel
+
 2. Use
 ======
 
@@ -65,4 +106,5 @@ during a run. The FIFO writes on port A and reads on port B, and never
 reads and writes one entry in the same cycle.
 
 Read access at the slow corner is 5.2 ns for the segment and FIFO macros
-and 6.4 ns for the region map (kit Liberty views, slow 1.08 V 125 C).
+and 6.4 ns for the region map. These figures are read from the kit's
+Liberty views of the macros (slow, 1.08 V, 125 C), not measured.
