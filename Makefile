@@ -161,6 +161,21 @@ pictures: $(RESULTS)/3_place.def
 	  $(LAYOUT_RUN) flow/congestion.tcl > $(LOGS)/3_place_congestion.log 2>&1
 	grep -E "Total|overflow" $(LOGS)/3_place_congestion.log | tail -12
 
+# Placement by unit and global route congestion of the routed layout.
+# PICTURE_DEF names another layout, PICTURE_RUN the run in the titles.
+PICTURE_DEF ?= $(RESULTS)/6_final.def
+
+.PHONY: pictures-routed
+pictures-routed: $(PICTURE_DEF)
+	mkdir -p $(REPORTS) $(LOGS)
+	PICTURE_DEF=$< PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DIR=$(REPORTS) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(NUM_CORES) \
+	  flow/unit_pictures.tcl > $(LOGS)/unit_pictures.log 2>&1 \
+	  || { grep -i error $(LOGS)/unit_pictures.log | head -5; exit 1; }
+	grep -E "^Total" $(LOGS)/unit_pictures.log
+	PICTURE_RUN="$(PICTURE_RUN)" $(or $(PYTHON_EXE),python3) flow/unit_pictures.py \
+	  $(REPORTS) $(basename $(notdir $<))
+
 # Timing of a saved stage, such as make timing STAGE=3_place
 STAGE ?= 3_place
 timing: $(RESULTS)/$(STAGE).odb
