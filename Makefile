@@ -188,24 +188,87 @@ timing: $(RESULTS)/$(STAGE).odb
 # Hand-off views
 # ====================================================================
 
-# GDS, abstract LEF, Liberty at each corner, netlist, nominal SPEF and
-# the functional SDC. The views read the SDC without its driving cell,
-# which would otherwise enter every arc of the timing model.
-VIEWS = $(WORK_HOME)/views
+# GDS, abstract LEF, Liberty and SDC at each corner, the routed netlist
+# and SPEF at max RC and min RC. The views read the layout's constraints
+# without the driving cell, which would otherwise enter every arc of the
+# timing model, and with the test inputs free as in the layout, so that
+# every input has its arcs. The LEF and both Liberty files are committed
+# in views/ and must equal the ones built here.
+VIEWS      = $(WORK_HOME)/views
+VIEW_SDC   = $(VIEWS)/views.sdc
+VIEW_LEFS  = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+VIEW_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-views: $(RESULTS)/6_final.odb
+# The edits are checked, since sed leaves a line that it doesn't match
+# as it was.
+$(VIEW_SDC): constraints/func.sdc constraints/flow.sdc constraints/crossings.sdc
 	mkdir -p $(VIEWS)
 	sed -e '/set_driving_cell/d' \
 	  -e 's|\[file join \[file dirname \[info script\]\] crossings.sdc\]|$(DESIGN_HOME)/constraints/crossings.sdc|' \
-	  constraints/func.sdc > $(VIEWS)/views.sdc
+	  constraints/func.sdc > $(VIEWS)/views_func.sdc
+	sed -e 's|\[file join \[file dirname \[info script\]\] func.sdc\]|$(VIEWS)/views_func.sdc|' \
+	  constraints/flow.sdc > $@.new
+	grep -qx 'source $(DESIGN_HOME)/constraints/crossings.sdc' $(VIEWS)/views_func.sdc
+	grep -qx 'source $(VIEWS)/views_func.sdc' $@.new
+	! grep -q 'set_driving_cell\|info script' $(VIEWS)/views_func.sdc $@.new
+	mv $@.new $@
+
+views: $(RESULTS)/6_final.odb $(VIEW_SDC)
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(RESULTS)/6_final.def VIEW_RC_RULES=$(VIEW_RULES) VIEW_DIR=$(VIEWS) \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_extract.tcl \
+	  > $(VIEWS)/extract.log 2>&1 || { tail -5 $(VIEWS)/extract.log; exit 1; }
 	for corner in slow fast; do \
 	  libs="$(SLOW_LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES)"; \
-	  VIEW_ODB=$< VIEW_SDC=$(VIEWS)/views.sdc VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(VIEWS) \
-	    KIT_DIR=$(KIT_DIR) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+	  VIEW_ODB=$< VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(VIEWS) \
+	    $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	ls -l $(VIEWS)
+
+# The committed views against the routed block. CHECK_VIEWS_LEF and the
+# two Liberty names can point at other copies, such as broken ones.
+CHECK_VIEWS_LEF  ?= views/$(DESIGN_NAME).lef
+CHECK_VIEWS_SLOW ?= views/$(DESIGN_NAME)_slow.lib
+CHECK_VIEWS_FAST ?= views/$(DESIGN_NAME)_fast.lib
+CHECK_VIEWS_DIR  ?= $(VIEWS)/check
+
+# $(1) LEF, $(2) slow Liberty, $(3) fast Liberty, $(4) work folder
+define check_views
+	mkdir -p $(4)
+	python3 flow/check_views.py --def $(RESULTS)/6_final.def --odb $(RESULTS)/6_final.odb \
+	  --lef $(1) --liberty slow=$(2) --liberty fast=$(3) --constraints $(VIEW_SDC) \
+	  --spef slow=$(VIEWS)/$(DESIGN_NAME)_slow.spef --spef fast=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
+	  --sdc slow=$(VIEWS)/$(DESIGN_NAME)_slow.sdc --sdc fast=$(VIEWS)/$(DESIGN_NAME)_fast.sdc \
+	  --libs slow="$(SLOW_LIB_FILES)" --libs fast="$(FAST_LIB_FILES)" \
+	  --timer "$(LAYOUT_RUN)" --work $(4) > $(4)/check.log 2>&1; echo $$? > $(4)/check.status
+	@cat $(4)/check.log
+endef
+
+check-views: $(RESULTS)/6_final.odb
+	$(call check_views,$(CHECK_VIEWS_LEF),$(CHECK_VIEWS_SLOW),$(CHECK_VIEWS_FAST),$(CHECK_VIEWS_DIR))
+	@tail -n 1 $(CHECK_VIEWS_DIR)/check.log | grep -qx "VIEWS PASS" && [ "`cat $(CHECK_VIEWS_DIR)/check.status`" = 0 ]
+
+# Two broken copies, each of which must fail the check itself (status 1,
+# not 2 for a check that could not run), on the item that was broken:
+# 20 ps more in the setup tables of pix_in_valid at the slow corner, and
+# cand_valid moved 2 um along the east edge.
+define views_fail
+	@tail -n 1 $(1)/check.log | grep -qx "VIEWS FAIL" && [ "`cat $(1)/check.status`" = 1 ] \
+	  && grep -q '$(2)' $(1)/check.log || { echo "$(1): expected VIEWS FAIL on $(2)"; false; }
+endef
+
+check-views-negative: $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)/negative_lib $(VIEWS)/negative_lef
+	python3 flow/break_views.py setup pix_in_valid 0.020 $(CHECK_VIEWS_SLOW) $(VIEWS)/negative_lib/$(DESIGN_NAME)_slow.lib
+	$(call check_views,$(CHECK_VIEWS_LEF),$(VIEWS)/negative_lib/$(DESIGN_NAME)_slow.lib,$(CHECK_VIEWS_FAST),$(VIEWS)/negative_lib)
+	$(call views_fail,$(VIEWS)/negative_lib,^FAIL *slow *pix_in_.*pix_in_valid setup)
+	python3 flow/break_views.py move cand_valid 2.0 $(CHECK_VIEWS_LEF) $(VIEWS)/negative_lef/$(DESIGN_NAME).lef
+	$(call check_views,$(VIEWS)/negative_lef/$(DESIGN_NAME).lef,$(CHECK_VIEWS_SLOW),$(CHECK_VIEWS_FAST),$(VIEWS)/negative_lef)
+	$(call views_fail,$(VIEWS)/negative_lef,^FAIL *lef .*cand_valid)
+	@echo "check-views failed on both broken copies, as expected"
+
+.PHONY: check-views check-views-negative
 
 # ====================================================================
 # Sign-off and continuous integration

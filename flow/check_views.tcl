@@ -1,0 +1,79 @@
+# ====================================================================
+# check_views.tcl
+# Port slacks of the routed block or of its model
+# ====================================================================
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+
+if {[info exists ::env(CHECK_WRAPPER)]} {
+  read_verilog $::env(CHECK_WRAPPER)
+  link_design $::env(CHECK_TOP)
+} else {
+  read_db $::env(CHECK_ODB)
+}
+
+# Port budgets count from the clock edge at the port in this session,
+# because the wrapper has no registers whose mean arrival they could
+# take. Both sides of the comparison read the same figures.
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+}
+if {[info exists ::env(CHECK_WRITTEN_SDC)]} {
+  write_sdc -digits 6 $::env(CHECK_WRITTEN_SDC)
+}
+
+# ====================================================================
+# Worst slack at each port
+# ====================================================================
+
+proc worst_slack {args} {
+  set worst none
+  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set out [open $::env(CHECK_SLACKS) w]
+
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  puts $out "$name setup [worst_slack -from $port -path_delay max]"
+  puts $out "$name hold [worst_slack -from $port -path_delay min]"
+}
+
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  puts $out "$name max [worst_slack -to $port -path_delay max]"
+  puts $out "$name min [worst_slack -to $port -path_delay min]"
+}
+
+# ====================================================================
+# Mean clock arrival at the registers
+# ====================================================================
+
+if {![info exists ::env(CHECK_WRAPPER)]} {
+  foreach clock [all_clocks] {
+    set early 0.0
+    set late  0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set early [expr {$early + [get_property $pin arrival_min_rise]}]
+      set late  [expr {$late + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    if {$count > 0} {
+      puts $out "[get_full_name $clock] latency [expr {$early / $count}] [expr {$late / $count}]"
+    }
+  }
+}
+
+close $out
