@@ -132,7 +132,7 @@ check-clocks: $(RESULTS)/6_final.odb
 # the GDS's cell list or the hand-off views
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 NETLIST_FILES = $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
-                $(wildcard views/*.lef views/*.lib $(VIEWS)/*.lef $(VIEWS)/*.lib)
+                $(foreach folder,views $(VIEWS),$(addprefix $(folder)/$(DESIGN_NAME),.lef _slow.lib _fast.lib))
 
 check-netlists: $(RESULTS)/6_final.odb
 	$(PYTHON_KLAYOUT) flow/check_netlists.py $(NETLIST_FILES)
@@ -141,7 +141,7 @@ check-netlists: $(RESULTS)/6_final.odb
 STALE_DIR = $(REPORTS)/stale
 check-netlists-negative: $(RESULTS)/6_final.odb
 	mkdir -p $(STALE_DIR)
-	for file in $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(firstword $(wildcard views/*.lef)) $(firstword $(wildcard views/*.lib)); do \
+	for file in $(RESULTS)/6_final.v $(RESULTS)/6_final.gds views/$(DESIGN_NAME).lef views/$(DESIGN_NAME)_fast.lib; do \
 	  stale=$(STALE_DIR)/stale_$$(basename $$file); \
 	  $(PYTHON_KLAYOUT) flow/stale_macro.py $$file $$stale || exit 1; \
 	  if $(PYTHON_KLAYOUT) flow/check_netlists.py $$stale; then echo "NEGATIVE FAIL: $$stale passed"; exit 1; fi; \
@@ -302,11 +302,11 @@ routed: $(RESULTS)/6_final.odb
 power-sources: $(RESULTS)/6_final.odb
 	python3 flow/power_sources.py $(RESULTS)/6_final.def $(SIGNOFF_CONFIG)
 
-ci: model-test function final check check-slack check-clocks check-netlists early routed equiv scan-sim x-sim
+ci: model-test function final check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
 # the project's own checks
-signoff: final check check-clocks check-netlists scan-sim x-sim equiv
+signoff: final check check-clocks views check-views check-netlists scan-sim x-sim equiv
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
 
 .PHONY: model-test function early routed power-sources views ci signoff check-slack

@@ -20,6 +20,20 @@ def   = "$flow/results/ihp-sg13g2/compare_engine/base/6_final.def"
 gds   = "$flow/results/ihp-sg13g2/compare_engine/base/6_final.gds"
 
 # ====================================================================
+# Hand-off views
+# ====================================================================
+
+# make views writes these from the routed layout; the committed copies
+# in views/ must equal them
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "$flow/views/*.lib"
+
+# ====================================================================
 # Macros
 # ====================================================================
 
