@@ -309,7 +309,14 @@ ci: model-test function final check check-slack check-clocks views check-views c
 signoff: final check check-clocks views check-views check-netlists scan-sim x-sim equiv
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
 
-.PHONY: model-test function early routed power-sources views ci signoff check-slack
+# Latency of every bench case by pitch, from the bench logs of a whole
+# sign-off run (SIGNOFF_OUT)
+SIGNOFF_OUT ?= build/signoff/compare_engine
+
+latency-table:
+	python3 tests/latency_table.py $(SIGNOFF_OUT) -o runs/latency_by_pitch.rst
+
+.PHONY: model-test function early routed power-sources views ci signoff check-slack latency-table
 
 include tools/gates.mk
 include tools/equiv.mk
