@@ -211,7 +211,7 @@ each. Sign-off figures are those of run route_06.
      - 126 pins in a south gap of about 111 um.
      - Medium
      - The scan pins leave on the west and east edges, so 94 pins use
-       the gap of 114.6 um.
+       the gap of 114.6 um. Withdrawn later, see C2 in Table 5.
      - make check (pin-sides), routing with no violation.
    * - F4
      - No block share of the IR drop, current or strap sizes.
@@ -253,3 +253,40 @@ each. Sign-off figures are those of run route_06.
        query and the placement check holds the result.
      - make check (orientation, channels, keep-outs).
 
+5. Changes after the floorplan review
+=====================================
+
+Two parts of the built design differ from the reviewed plan. Table 5
+gives each with its failing case and the run that shows the result.
+
+.. list-table:: Table 5. Changes after review
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The plan took the SRAM clocks early off the tree (L5), which
+       was not built. On the common tree the region map's clock pin
+       is reached 0.09 ns after its address register at the fast
+       corner, and with the macro's 0.32 ns hold time the address
+       input missed hold by 0.034 ns at sign-off after routing.
+     - High
+     - No early branch. The macro clock pins stay on the common tree
+       (specification, section 10), and hold is repaired again on
+       the extracted routed layout (section 10.1). Setup of the read
+       paths is met with the late macro clocks.
+     - Sign-off slack of run route_08 (hold and setup in every mode
+       and corner).
+   * - C2
+     - With the scan pins on the west and east edges (F3) the LEF
+       disagrees with the interface, which puts scan and test on the
+       south edge.
+     - Medium
+     - The scan pins join the other south pins in the gap of
+       114.6 um: 126 pins at about 0.96 um on Metal2.
+     - make check (pin-sides), make check-views (LEF pins), routing
+       of run route_08 with no violation.

@@ -442,7 +442,8 @@ edge with its pins facing a channel of 160 um that ends at the cand_*
 pins, and the region map stands east of the west pair, under the north
 band, with its pins facing down to the compare stage. The south row
 leaves 115 um free at the east end of the south edge, which takes the
-AHB-Lite, run control, clock, reset and test pins. Every pin edge has a
+AHB-Lite, run control, clock, reset, test and scan pins (126 pins at a
+pitch of about 0.96 um on Metal2). Every pin edge has a
 40 um halo and every other macro edge a 10 um halo.
 
 Table 11 gives the logic bands. Each tap's segment logic, aligner and
@@ -480,14 +481,41 @@ insertion delay itself costs no port time. It is held to 2.5 ns at the
 slow corner (a third of the pixel period), and the spread of arrivals
 among the registers of one clock to 0.5 ns, which leaves the
 multiply-add kernel of the banks its margin. Table 12 gives the figures
-of run route_07 at the slow corner, on placement estimates.
+of run route_08 on placement estimates (make check-clocks).
 
-=======  ====================  ==========  ==========
-Clock    Insertion (ns)        Skew (ns)   Limit (ns)
-=======  ====================  ==========  ==========
-clk_pix  1.65 to 1.99          0.34        2.5, 0.5
-clk_fab  0.98 to 1.11          0.13        2.5, 0.5
-=======  ====================  ==========  ==========
+=======  =======  ====================  ==========  ==========
+Clock    Corner   Insertion (ns)        Skew (ns)   Limit (ns)
+=======  =======  ====================  ==========  ==========
+clk_pix  slow     1.73 to 2.08          0.35        2.5, 0.5
+clk_pix  fast     0.84 to 1.04          0.20
+clk_fab  slow     1.05 to 1.22          0.16        2.5, 0.5
+clk_fab  fast     0.50 to 0.60          0.09
+=======  =======  ====================  ==========  ==========
+
+The macro clock pins hang on the common clk_pix tree like any register,
+with no branch of their own. In run route_08 they are reached 1.91 to
+2.01 ns after the clk_pix pin at the slow corner (sign-off parasitics,
+5% late derate), the region map's at 2.01 ns, so they lie in the late
+half of the registers' range. A late macro clock takes setup time from
+the read paths and adds to the hold requirement at the address and data
+pins. The read paths meet setup at sign-off (run record route_08, worst
+paths by class), and the hold margin at the macro inputs is repaired on
+the extracted routed layout (section 10.1).
+
+10.1 Hold repair
+----------------
+
+Hold is repaired twice. After global routing the flow repairs hold to
+0.1 ns on wire estimates, which on short SRAM input paths run up to
+0.1 ns longer than extraction gives. After detailed routing a further
+stage extracts the routed layout, repairs hold to 0.05 ns on the
+extracted wires at both corners, and routes again only the nets whose
+pins or cells changed. The 0.05 ns cover the difference between the
+nominal extraction of the flow and the minimum capacitance of the fast
+corner at sign-off (0.88 of nominal).
+
+10.2 Power
+----------
 
 Power is Metal1 rails, Metal4 straps (1.0 um at 75.6 um), Metal5 straps
 (2.2 um at 60.48 um) and TopMetal1 straps (4.4 um at 75.6 um) that are
