@@ -10,42 +10,209 @@ Integration notes
 1. Block
 ========
 
-The compare engine is one flat hard block, ``compare_engine``, timed
-whole at sign-off, so no flat timing across a hierarchy applies. It has
-pins on Metal2 and Metal3 and supply pins on TopMetal1. TopMetal2 is
-left to the chip. Every interface lies on one edge: the pixel input on
-the west edge above the west segment pair, the candidate output on the
-east edge in the channel of the FIFO pair, and the AHB-Lite target, run
-control, clocks, resets and test enables on the south edge east of the
-south segment row. Scan inputs and outputs of the clk_pix chains leave
-on the west edge, those of the clk_fab chains on the east edge.
+The compare engine is one flat hard block, ``compare_engine``, of
+2504.64 x 1568.70 um. It is timed whole at sign-off, so no flat timing
+across a hierarchy applies inside it. Signal pins are on Metal2 and
+Metal3, supply pins on TopMetal1, and TopMetal2 is left to the chip.
+Figures in these notes come from run route_08 (the layout of release
+1.0) unless a row names another source.
 
 make views writes the hand-off views of the routed block, which Table 1
-lists. The Liberty models are written one corner to a session, from the
-functional constraints without the driving cell, so that each corner
-keeps its own clock-to-output times.
+lists. Each corner is timed in a session of its own, with its own
+extraction corner and the layout's constraints without the driving
+cell, so that each corner keeps its own clock-to-output times. The LEF
+and both Liberty files are committed in views/ and sign-off compares
+them with a fresh build.
 
-=======================  ============================================
-File                     Contents
-=======================  ============================================
-compare_engine.gds       Layout with the kit's SRAM layouts merged
-compare_engine.lef       Abstract with pins and obstructions
-compare_engine_slow.lib  Timing model, slow corner (1.08 V, 125 C)
-compare_engine_fast.lib  Timing model, fast corner (1.32 V, -40 C)
-compare_engine.v         Routed netlist
-compare_engine.spef      Parasitics, nominal extraction rules
-compare_engine.sdc       Functional constraints as read on the layout
-=======================  ============================================
+.. list-table:: Table 1. Hand-off views
+   :header-rows: 1
 
-2. Clocks and resets
+   * - File
+     - Contents
+   * - compare_engine.gds
+     - Layout with the kit's SRAM layouts merged (the sign-off GDS)
+   * - compare_engine.lef
+     - Abstract: size, pins, obstructions on Metal1 to TopMetal1
+   * - compare_engine_slow.lib
+     - Timing model at the slow corner (1.08 V, 125 C, max RC)
+   * - compare_engine_fast.lib
+     - Timing model at the fast corner (1.32 V, -40 C, min RC)
+   * - compare_engine.v
+     - Routed netlist without fill cells
+   * - compare_engine_slow.spef, compare_engine_fast.spef
+     - Parasitics at max RC and min RC (nominal capacitance times 1.12
+       and 0.88)
+   * - compare_engine_slow.sdc, compare_engine_fast.sdc
+     - Constraints as the timer resolved them, readable without the
+       sign-off installation
+
+The timing models hold no on-chip variation. The chip's timing applies
+its own derates to the block's arcs as to any cell; with the 5% of the
+block's constraints the model's port timing matches the flat block
+within 4.2 ps (make check-views).
+
+2. Pins
+=======
+
+Every interface lies on one edge. Table 2 lists the pins by edge, with
+their layer and the span of their centres along the edge (x on the
+south edge, y on the west and east edges).
+
+.. list-table:: Table 2. Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - West
+     - pix_in_data, pix_in_valid, pix_in_ready
+     - 34
+     - Metal3
+     - 918.5 to 1339.4
+   * - East
+     - cand_data, cand_valid, cand_ready
+     - 66
+     - Metal3
+     - 674.1 to 834.5
+   * - South
+     - hsel, haddr, htrans, hwrite, hsize, hwdata, hready, hreadyout,
+       hrdata, hresp
+     - 86
+     - Metal2
+     - 2375.5 to 2501.3
+   * - South
+     - run_enable, run_busy, clk_pix, clk_fab, rst_pix_n, rst_fab_n
+     - 6
+     - Metal2
+     - 2396.6 to 2483.0
+   * - South
+     - test_mode, scan_en, scan_in[15:0], scan_out[15:0]
+     - 34
+     - Metal2
+     - 2461.9 to 2494.6
+   * - Die
+     - VDD, VSS
+     - 33 straps each
+     - TopMetal1
+     - Section 5
+
+3. Port timing
+==============
+
+Table 3 gives the port timing of the Liberty views, relative to the
+block's clock pins. Each figure is read from the tables at a clock
+transition of 0.05 ns, a data transition of 0.1 ns and a load of 20 fF
+(flow/port_timing.py on the committed views). Setup and hold are the
+worst of the group, clock to output the range over the group. The
+figures include the block's clock insertion, which is why the inputs
+need hold of up to 1.45 ns at the slow corner and some setups are
+negative.
+
+.. list-table:: Table 3. Port timing (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slow
+     - Hold slow
+     - Output slow
+     - Setup fast
+     - Hold fast
+     - Output fast
+   * - pix_in_*
+     - clk_pix
+     - -0.571
+     - 1.452
+     - 2.869 to 2.914
+     - -0.307
+     - 0.627
+     - 1.253 to 1.273
+   * - cand_*
+     - clk_pix
+     - 1.810
+     - 1.243
+     - 2.359 to 2.897
+     - 0.632
+     - 0.562
+     - 1.002 to 1.208
+   * - h*
+     - clk_fab
+     - 2.389
+     - 0.512
+     - 1.759 to 2.856
+     - 0.902
+     - 0.234
+     - 0.757 to 1.115
+   * - run_*
+     - clk_pix
+     - 1.052
+     - 0.909
+     - 2.684 to 2.798
+     - 0.314
+     - 0.430
+     - 1.115 to 1.152
+   * - scan_in, scan_out
+     - clk_pix
+     - -0.355
+     - 1.496
+     - 2.402 to 3.939
+     - -0.209
+     - 0.641
+     - 1.018 to 1.566
+   * - scan_in, scan_out
+     - clk_fab
+     - -0.067
+     - 0.628
+     - 2.361 to 2.824
+     - -0.061
+     - 0.262
+     - 0.942 to 1.120
+
+The model times rst_pix_n and rst_fab_n as data against both clocks,
+because it drops the exceptions that the block's constraints place on
+the paths inside (set_max_delay through the reset synchronizers). Both
+resets are asynchronous inputs at the chip, and the chip constrains
+them as such. test_mode and scan_en are static in function and carry
+the shift mode's arcs. htrans[0] has no arc because the block never
+reads it.
+
+4. Clocks and resets
 ====================
 
 clk_pix (127.5 MHz) and clk_fab (100 MHz) are asynchronous. In scan
-shift both run at 25 MHz from the tester. rst_pix_n may be asserted at
-any time and is synchronized inside the block. rst_fab_n must be released
-synchronously to clk_fab by the fabric's reset controller, as the AHB
-reset is. Each reset must be held for at least 80 ns. Both resets must
-be asserted whenever test_mode changes.
+shift both run at 25 MHz from the tester. Table 4 gives the insertion
+delay of each tree from its clock pin to the registers, for the chip's
+clock balancing (make check-clocks, on placement estimates). The
+Liberty views carry the extracted figures as their clock tree paths:
+clk_pix 1.75 to 1.93 ns and clk_fab 1.05 to 1.10 ns at the slow corner,
+0.75 to 0.83 ns and 0.45 to 0.48 ns at the fast corner.
+
+.. list-table:: Table 4. Clock insertion (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Fast
+     - Sinks
+   * - clk_pix
+     - 1.73 to 2.08
+     - 0.84 to 1.04
+     - About 8,600 registers and 13 macro clock pins
+   * - clk_fab
+     - 1.05 to 1.22
+     - 0.50 to 0.60
+     - About 830 registers
+
+The macro clock pins are on the common clk_pix tree, reached 1.91 to
+2.01 ns after the pin at the slow corner.
+
+rst_pix_n may be asserted at any time and is synchronized inside the
+block. rst_fab_n must be released synchronously to clk_fab by the
+fabric's reset controller, as the AHB reset is. Each reset must be held
+for at least 80 ns (8 clk_fab cycles). Either reset may come first, and
+both must be asserted whenever test_mode changes.
 
 Outputs of a domain in reset fall asynchronously when the reset is
 asserted: pix_in_ready, cand_valid and run_busy for the pixel reset.
@@ -53,7 +220,41 @@ hreadyout stays high and hresp low during the fabric reset. Neighbouring
 blocks must not take a falling pix_in_ready or cand_valid in the cycle of
 a reset as a completed handshake.
 
-3. Power
+The smallest hold margin inside the block at sign-off is at the SRAM
+input pins at the fast corner (run record route_08), not at a port
+register, so a chip clock that reaches the block early or late by a few
+tens of picoseconds only moves the port timing of Table 3.
+
+5. Test and scan
+================
+
+Scan is full scan with 16 chains, each of one clock, stitched by
+location. Table 5 gives the chains. test_mode high bypasses both reset
+synchronizers, so that the tester drives the resets directly. scan_en
+high shifts and opens every clock gate. Both clocks come from the
+tester at 25 MHz in shift.
+
+.. list-table:: Table 5. Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Pins
+   * - 0 to 13
+     - clk_pix
+     - 614 or 615
+     - scan_in[k], scan_out[k]
+   * - 14, 15
+     - clk_fab
+     - 412 or 413
+     - scan_in[k], scan_out[k]
+
+Every scan flop is on a chain (9,426 in all), and no chain ends on a
+synchronizer's first stage. The scan outputs are low in the RTL and
+driven by the last flop of each chain in the layout.
+
+6. Power
 ========
 
 The block's grid ends in TopMetal1 straps 4.4 um wide at a pitch of
@@ -65,36 +266,57 @@ every VDD strap lies 37.8 um east of a VSS strap, so the die's width of
 
 The chip's TopMetal2 straps run east to west across these pins and feed
 them through vias where they cross. The block is signed off with the
-TopMetal2 straps that Table 2 gives. They repeat the TopMetal1 pattern
+TopMetal2 straps that Table 6 gives. They repeat the TopMetal1 pattern
 across the height, with the first VSS strap centred 13.6 um above the
 core's south edge (y = 15.12 um). Within the die's height of 1568.7 um
 this gives 11 VSS and 10 VDD straps, and every crossing of straps of one
 net is a feed point. The sign-off configuration lists them as the
 supply sources, written from the routed layout by make power-sources
-(363 on VSS and 330 on VDD in runs route_05 to route_07).
+(363 on VSS and 330 on VDD).
 
-Table 2 gives the supply straps on both sides of the block boundary.
+.. list-table:: Table 6. Supply straps on both sides of the boundary
+   :header-rows: 1
 
-==========  ===========  ==========  =========================  =========================
-Layer       Direction    Pitch (um)  VSS centres (um)           VDD centres (um)
-==========  ===========  ==========  =========================  =========================
-TopMetal1   North-south  75.6        x = 28.96 + 75.6 k         x = 66.76 + 75.6 k
-TopMetal2   East-west    151.2       y = 28.72 + 151.2 j        y = 104.32 + 151.2 j
-==========  ===========  ==========  =========================  =========================
+   * - Layer
+     - Direction
+     - Pitch (um)
+     - VSS centres (um)
+     - VDD centres (um)
+   * - TopMetal1 (block)
+     - North-south
+     - 75.6
+     - x = 28.96 + 75.6 k
+     - x = 66.76 + 75.6 k
+   * - TopMetal2 (chip)
+     - East-west
+     - 151.2
+     - y = 28.72 + 151.2 j
+     - y = 104.32 + 151.2 j
 
-The TopMetal2 pitch is twice the block's own, because the TopMetal1 straps
-need no closer feed. A strap section between two feed points (151.2 um,
-0.72 ohm) drops at its middle 0.09 V for each ampere that it draws,
-while each net shares the block's current among about 300 such
+The TopMetal2 pitch of 151.2 um is an assumption of the block, which
+chip integration must confirm. A strap section between two feed points
+(151.2 um, 0.72 ohm) drops at its middle 0.09 V for each ampere that it
+draws, while each net shares the block's current among about 300 such
 sections. A chip grid with closer TopMetal2 straps only lowers the drop.
 A coarser grid, or one at other heights, needs the IR check run again
-with its own crossings, and so does a new floorplan.
+with its own crossings.
 
-The static IR drop limit of 3% per rail is the block's share. With
-these feed points the block drops 0.20% (2.4 mV) at the 63.5 mW of the
-workload (sign-off of run route_07).
+The static IR drop limit of 3% per rail is the block's share, and the
+chip's own drop adds to it. The block's figures are in the run record
+of route_08.
 
-4. Software
+7. Physical verification
+========================
+
+The block's GDS passes the kit's DRC deck without its extra rules and
+without the density rules. It holds no metal fill, so metal and active
+density fill is the chip's. The block leaves the free area of its core
+for fill: every layer from Metal1 to TopMetal1 carries only the block's
+own wiring and grid, and TopMetal2 is empty. LVS compares the layout
+with the routed netlist and takes the kit's SRAM macros as black boxes,
+whose pins are compared and whose insides are the kit's.
+
+8. Software
 ===========
 
 The region map has no reset, so software writes every map entry of the
