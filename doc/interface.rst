@@ -34,8 +34,8 @@ hrdata             out    32      clk_fab  South  Registered
 hresp              out    1       clk_fab  South  Registered
 run_enable         in     1       clk_pix  South  Level
 run_busy           out    1       clk_pix  South  Registered
-clk_pix            in     1               South
-clk_fab            in     1               South
+clk_pix            in     1       -        South
+clk_fab            in     1       -        South
 rst_pix_n          in     1       async    South  Asserted low
 rst_fab_n          in     1       async    South  Asserted low, released on clk_fab
 test_mode          in     1       static   South
