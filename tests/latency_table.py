@@ -262,11 +262,9 @@ def main():
     parser.add_argument("-o", "--output", type=Path, default=ROOT / "runs" / "latency_by_pitch.rst")
     arguments = parser.parse_args()
 
+    # The folder is named as given, since build/ is a link to a cache
     out = arguments.out.resolve()
-    try:
-        folder = out.relative_to(ROOT).as_posix()
-    except ValueError:
-        folder = out.as_posix()
+    folder = arguments.out.as_posix()
 
     try:
         runs = bench_runs()
