@@ -184,6 +184,30 @@ timing: $(RESULTS)/$(STAGE).odb
 	  $(LAYOUT_RUN) flow/report_timing.tcl > $(REPORTS)/$(STAGE)_timing.rpt 2>&1
 	sed -n '/^corner/,/^$$/p' $(REPORTS)/$(STAGE)_timing.rpt
 
+# Worst endpoints by class in a sign-off folder, one mode and corner a
+# session, from that folder's own files and the committed constraints
+TIMING_OUT      ?= build/signoff/compare_engine
+TIMING_CLASSES  ?= build/timing_classes
+TIMING_SESSIONS  = func:slow_1p08V_125C:setup func:fast_1p32V_m40C:hold \
+                   shift:slow_1p08V_125C:hold shift:fast_1p32V_m40C:hold
+
+timing-classes:
+	mkdir -p $(TIMING_CLASSES)
+	rm -f $(TIMING_CLASSES)/timing_classes.rst
+	for session in $(TIMING_SESSIONS); do \
+	  set -- $$(echo $$session | tr : ' '); \
+	  stem=$(TIMING_CLASSES)/$$1_$$2_$$3; \
+	  rm -f $$stem.tsv; \
+	  TIMING_OUT=$(TIMING_OUT) TIMING_MODE=$$1 TIMING_CORNER=$$2 TIMING_CHECK=$$3 TIMING_TABLE=$$stem.tsv \
+	    openroad -no_init -no_splash -exit -threads 4 flow/timing_classes.tcl > $$stem.log 2>&1 \
+	    || { grep -E "^(Error|timing_classes)" $$stem.log; exit 1; }; \
+	  grep "worst setup" $$stem.log; \
+	done
+	python3 flow/timing_classes.py --source $(TIMING_OUT) --output $(TIMING_CLASSES)/timing_classes.rst \
+	  $(foreach session,$(TIMING_SESSIONS),$(TIMING_CLASSES)/$(subst :,_,$(session)).tsv)
+
+.PHONY: timing-classes
+
 # ====================================================================
 # Hand-off views
 # ====================================================================
