@@ -91,9 +91,40 @@ the build folder and not kept.
      - Routed netlist with one NAND2 before cand_data turned into a
        NOR2
      - NOT-EQUIVALENT at that gate
+   * - make check-netlists-negative
+     - Routed netlist, GDS (a macro cell renamed), LEF and fast
+       Liberty view of run route_08, each with the withdrawn
+       RM_IHPSG13_2P_512x32_c2_bm_bist put in by flow/stale_macro.py
+     - FAIL for each of the four copies, withdrawn macro named
+   * - make check-views-negative
+     - Slow Liberty view of run route_08 with 20 ps added to the setup
+       tables of pix_in_valid; LEF with cand_valid moved 2 um
+     - VIEWS FAIL, 20.00 ps at pix_in_valid setup; VIEWS FAIL, pin
+       cand_valid differs from the DEF
+   * - tests/latency_table.py
+     - Bench logs of a bench-only sign-off run with one latency changed
+       to 16, with a log removed, with a line cut, and with the
+       LATENCY lines deleted
+     - FAIL for each (latency not the same in every case, log missing,
+       cannot parse, no latency line)
+   * - make timing-classes
+     - Sign-off folder without sta.tcl, one naming a missing SPEF, and
+       the constraints with a false path to run_busy added
+     - Stops with an error for each (file missing, SPEF missing, no
+       hold path for run_* outputs)
+   * - make pictures-routed
+     - Routed DEF with u_defect_compare renamed, a cut DEF, a missing
+       DEF
+     - Stops for each (no cell of compare, DEF parser error, no such
+       file)
 
 4. Not checked
 ==============
 
 Faults in the keep-outs and the routing layers were not put in, so
-those checks were seen to pass only.
+those checks were seen to pass only. The check-views, latency table,
+timing-classes and picture rows were run on scratch copies during
+their development on the layout of commit 72b04c5 (or, for
+timing-classes, on an earlier sign-off folder of the same session);
+make check-netlists-negative and make check-views-negative were run
+again on run route_08.

@@ -125,3 +125,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,477,865 (65.6%)
      - route_07.rst
+   * - route_08
+     - 72b04c5
+     - GDS, whole sign-off from a clean checkout (PASS)
+     - +0.228 (sign-off)
+     - 0.0
+     - +0.072 (sign-off)
+     - 20
+     - 0
+     - 1,487,100 (65.8%)
+     - route_08.rst
