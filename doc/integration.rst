@@ -220,10 +220,45 @@ hreadyout stays high and hresp low during the fabric reset. Neighbouring
 blocks must not take a falling pix_in_ready or cand_valid in the cycle of
 a reset as a completed handshake.
 
-The smallest hold margin inside the block at sign-off is at the SRAM
-input pins at the fast corner (run record route_08), not at a port
-register, so a chip clock that reaches the block early or late by a few
-tens of picoseconds only moves the port timing of Table 3.
+The smallest hold margins at sign-off lie at port registers and at
+SRAM input pins, all at the fast corner (run record route_08). Table 7
+gives those at the ports, which count from the mean clock arrival at
+the block's registers with an input delay of 0 ns at the earliest. A
+chip clock that launches these inputs earlier than the block's own
+arrival takes that time from the margin. The SRAM input pins lie
+inside the block, with +0.085 ns in func.
+
+.. list-table:: Table 7. Hold margins at port registers, fast corner
+   :header-rows: 1
+
+   * - Input
+     - Register
+     - Mode
+     - Hold slack (ns)
+   * - rst_pix_n
+     - Pixel reset synchronizer, first stage (removal)
+     - shift
+     - +0.072
+   * - rst_pix_n
+     - SRAM drive reset synchronizer, first stage
+     - shift
+     - +0.080
+   * - scan_in[2]
+     - First flop of chain 2
+     - shift
+     - +0.092
+   * - pix_in_data[7]
+     - u_pixel_input.entry_word[7]
+     - func
+     - +0.107
+   * - cand_ready
+     - u_candidate_fifo.taken
+     - func
+     - +0.154
+   * - hwdata[2]
+     - u_config_registers.coef_table
+     - func
+     - +0.188
 
 5. Test and scan
 ================
