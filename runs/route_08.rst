@@ -92,7 +92,8 @@ make latency-table wrote runs/latency_by_pitch.rst from this run's
 bench logs: every one of the 20,396 timed records left 15 cycles after
 the pixel four pitches ahead, at 17 pitches from 64 to 2040 pixels. It
 was written at commit 27afad3, whose RTL, bench and cases equal those
-of 72b04c5, as the script checks against the run's source hashes.
+of 72b04c5 (git diff between the two is empty there, and the script
+checks the RTL and bench against the run's source hashes).
 
 The record check held every main figure within 2% of runs/signoff.csv
 (route_07's figures, a slack within 2% of the period), so the record was
