@@ -7,38 +7,42 @@ copies of itself taken one to four repeat pitches ahead and behind, and
 sends the pixels whose difference reaches the region map's threshold as
 64-bit candidate records. An AHB-Lite target on a 100 MHz fabric clock
 loads the pitch, the coefficients and the map. The block is one flat level
-on IHP SG13G2 with 11 SRAM macros: eight single-port 256x64 line segments,
-a single-port 512x32 region map and two two-port 256x32 FIFO halves.
+on IHP SG13G2 with 11 SRAM macros of the new memory release: eight
+single-port 256x64 line segments, a single-port 512x32 region map and two
+two-port 256x32 FIFO halves.
 
-![Routed layout of run route_07](runs/route_07.png)
+![Routed layout of run route_08](runs/route_08.png)
 
-The picture is the routed layout of run route_07: segment rows along the
+The picture is the routed layout of run route_08: segment rows along the
 north and south edges, segments 4 and 5 back to back at the west edge,
 the region map beside them and the FIFO pair at the east edge.
+runs/route_08.rst shows the placement by unit and the congestion map.
 
 ## Status
 
-The design is signed off: the whole `signoff run` on run route_07
-(layout of commit 6a0aab5) ended with SIGNOFF PASS, and the project's
-own checks pass on the same layout. Figures come from that run unless
-the row names another.
+The design is signed off. `make signoff` on a clean checkout of commit
+72b04c5, with an empty build folder, rebuilt every stage to GDS, ran the
+project's own checks and then the whole `signoff run`, which ended with
+SIGNOFF PASS and its figures within the record (run route_08). Every
+figure below comes from that run unless the row names another source.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Pixel clock, slow corner | 7.843 ns | setup slack +0.276 ns (sign-off, extracted, 5% derates) | route_07 |
-| Hold, every mode and corner | 0 ns or better | +0.028 ns (fast corner) | route_07 |
-| Throughput | 4.0 pixels per cycle | 4.000 | bench, +test=workload |
-| Latency after the pixel four pitches ahead | constant, at most 15 | 15 in every run, spread 0 | bench, every run with cand_ready high |
-| Cells as placed | about 105,000 | 98,862 (95,224 before the tree and repair) | route_07 |
-| Macros | 11 of the new release | 11, none withdrawn in any netlist | route_07, make check-netlists |
-| Die | 1.6:1, 62% start, within 7 mm2 | 2504.6 x 1568.7 um (1.597), 3.93 mm2, 62% at the floorplan | route_07 |
-| Routing | Metal1 to TopMetal1, clean | 0 router violations, 0 DRC, LVS clean, antennas clean | route_07 |
-| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix 1.65 to 1.99 ns (skew 0.34), clk_fab 0.98 to 1.11 ns (skew 0.13) | route_07, make check-clocks |
-| Static IR drop | 3% per rail | 0.20% (2.4 mV) at 63.5 mW | route_07 |
-| Scan | full scan, 16 chains | 9,426 scan flops, 16 chains, shift simulated through each | route_07, make scan-sim |
-| Coverage | 90% of lines and branches | 99.4%, 99.3% | bench of commit bd922a2 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | bench of commit bd922a2 |
-| Equivalence | layout netlist equal to the RTL | proved (scan_en held at 0) | route_07, make equiv |
+| Pixel clock, slow corner | 7.843 ns | setup slack +0.228 ns (sign-off, extracted, 5% derates) | route_08 |
+| Hold, every mode and corner | 0 ns or better | +0.072 ns (shift, fast corner); +0.085 ns in func | route_08 |
+| Throughput | 4.0 pixels per cycle | 4.000 | route_08, bench run workload |
+| Latency after the pixel four pitches ahead | constant, at most 15, at every pitch | 15 for every timed record at 17 pitches from 64 to 2040, spread 0 | route_08, runs/latency_by_pitch.rst |
+| Cells as placed | about 105,000 | 95,112 before the tree and repair, 99,492 after routing | route_08, make check |
+| Macros | 11 of the new release | 11, no withdrawn macro in either netlist, the GDS or the views | route_08, make check-netlists |
+| Die | 1.6:1, 62% start, within 7 mm2; locked outline at most 3,930,000 um2 | 2504.6 x 1568.7 um (1.597), 3,929,029 um2, 62% at the floorplan | route_08, goals |
+| Routing | Metal1 to TopMetal1, clean | 0 router violations, 0 DRC, LVS clean, antennas clean | route_08 |
+| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix 1.73 to 2.08 ns (skew 0.35), clk_fab 1.05 to 1.22 ns (skew 0.16) | route_08, make check-clocks |
+| Static IR drop | 3% per rail | 0.20% (2.44 mV) on VDD, 0.17% on VSS, at 63.9 mW | route_08 |
+| Scan | full scan, 16 chains | 9,426 scan flops in 16 chains, shift simulated through each | route_08, make scan-sim |
+| Coverage | 90% of lines and branches | 99.42%, 99.31% | route_08 |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 | route_08 |
+| Equivalence | layout netlist equal to the RTL | proved (scan_en held at 0) | route_08, make equiv |
+| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | built per corner; committed LEF and Liberty equal the rebuilt ones; Liberty arcs within 4.2 ps of the block | route_08, make views, make check-views |
 
 RTL freeze: the RTL is frozen as of commit 1ee2a0b; its files last
 changed in commit 1bfd0b8. A later RTL change must name the report,
@@ -47,27 +51,53 @@ review finding or failing test that needs it.
 The block is one flat level, so flat timing across a hierarchy does not
 apply: sign-off times the whole block at once.
 
-What is closed: the specification, reference model, RTL, the bench,
-constraints by mode, the floorplan, scan, clock trees, routing, GDS and
-the hand-off views, with sign-off passing on the routed layout.
+## Release
 
-What is open or not checked: the locked size limit states 210,000 cells
-against the requirements' 105,000 as placed, which signoff/pending
-records. Two mutants survive, and neither changes an output: bit 1 of
-the difference's magnitude, which the threshold compare never reads,
-and the group-0 map read at run start, whose group has no valid lane
-(runs/route_07.rst); sign-off's own proofs of them did not finish. The decks ran without the
-kit's extra rules and without density, and LVS takes the SRAMs as black
-boxes. The rtl check rests 1,090 of 31,407 compare points of the
-interpolator arithmetic on random runs. The plan's early clock branch for the region map's clock pin was not
-built; sign-off timing passes with the map on the common tree. The
-supply feed points assume
-the chip's TopMetal2 straps stated in the integration notes, which chip
-integration must confirm. The gate-level runs start both resets
-together from X; each reset alone and scan capture cycles are not
-simulated. An unwritten region map lets X reach the outputs in
-simulation, so software writes every map entry of the repeat cell
-before the first run.
+Release 1.0 is described in runs/release_1_0.rst, which gives the
+commit of the release run, its verdict lines and the results of the
+project's own checks.
+
+## Open items
+
+What is closed: the specification, reference model, RTL, testbench,
+constraints by mode, floorplan, scan, clock trees, routing, hold repair
+on the routed layout, GDS and the hand-off views, with sign-off passing
+on a clean rebuild. signoff/pending lists no item.
+
+What is open or not checked, each with its reason and the run that shows it:
+
+- Two mutants survive (route_08, mutants): bit 1 of the difference's
+  magnitude, which the threshold compare never reads, and the group-0
+  map read at run start, whose group has no valid lane. Both are argued
+  to change no output (runs/route_07.rst); sign-off's own proofs of them
+  did not finish in their time, so they stay listed as survivors.
+- The decks ran without the kit's extra rules and without the density
+  rules (route_08, drc; the configuration sets extra_rules = false, and
+  a release run of a block this size leaves the extra rules out too).
+  The block holds no fill, which is the chip's.
+- LVS takes the SRAMs as black boxes and compares only their pins
+  (route_08, lvs).
+- The rtl check rests 1,089 of 31,407 compare points of the
+  interpolator arithmetic on 20,000 random cycles, not on a proof
+  (route_08, rtl).
+- The supply feed points assume the chip's TopMetal2 straps at a pitch
+  of 151.2 um per net, as the integration notes state; chip integration
+  must confirm it (route_08, ir).
+- The gate-level runs of the project start both resets together from X;
+  each reset alone and scan capture cycles are not simulated (route_08,
+  make x-sim and make scan-sim). An unwritten region map lets X reach
+  the outputs in simulation, so software writes every map entry of the
+  repeat cell before the first run.
+- The plan's early clock branch for the SRAM clock pins was not built
+  (design review, Table 5, C1). The macro clock pins are on the common
+  tree, and timing passes without the branch (route_08, slack).
+- The Liberty views time rst_pix_n and rst_fab_n as data, tighter than
+  the block, and hold no on-chip derate; htrans[0] has no arc. The
+  views check does not judge antenna figures, pin capacitance, slew
+  limits, power or clock insertion (route_08, make check-views).
+- The benches that hold cand_ready low (random, backpressure) time no
+  latency, and the run reset_map finishes no case
+  (runs/latency_by_pitch.rst).
 
 ## Layout of the repository
 
@@ -76,14 +106,14 @@ before the first run.
 | rtl/ | SystemVerilog, one module per file; top compare_engine |
 | tb/ | Self-checking top-level testbench |
 | model/ | Bit-exact reference model and its test |
-| tests/cases/ | Bench cases, generated by tests/cases/gen_cases.py |
-| tests/gates/ | Scan shift and reset X testbenches of the layout netlist |
+| tests/ | Bench cases (tests/cases/, generated by gen_cases.py), gate-level testbenches, the latency table script |
 | constraints/ | SDC by mode: func, shift, and the flow's own |
-| flow/ | Layout settings and hooks: floorplan, macros, regions, pins, grid, scan, checks, views |
+| flow/ | Layout settings and hooks: floorplan, macros, regions, pins, grid, scan, hold repair, checks, views, pictures |
+| views/ | Committed hand-off LEF and Liberty views, generated by make views |
 | tools/ | Tool-specific commands, synthesis script and versions (tools/README.rst) |
 | signoff/ | Sign-off configuration, locked limits and open items |
 | doc/ | Specification, interface, design review, memory plan, integration notes |
-| runs/ | Run table, run records and sign-off figures |
+| runs/ | Run table, run records, pictures and sign-off figures |
 
 ## Tools
 
@@ -96,13 +126,14 @@ and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model test, sign-off of the RTL (lock, design, bench, mutants, coverage), the flow to GDS, the placed-design, slack, clock and netlist checks, the early sign-off run, the routed sign-off checks, equivalence and both gate-level runs |
-| `make final` | Synthesis, floorplan, placement, clock tree, routing and GDS, each stage saved under build/ |
+| `make ci` | The test command: model test, sign-off of the RTL (lock, design, bench, mutants, coverage), the flow to GDS, the placed-design, slack and clock checks, the views and their check, the netlist check, the early sign-off run, the routed sign-off checks with the bench and goals, equivalence and both gate-level runs |
+| `make final` | Synthesis, floorplan, placement, clock tree, routing with hold repair, and GDS, each stage saved under build/ |
 | `make check` | The placed design against the floorplan, cell count and scan targets |
-| `make check-clocks`, `make check-netlists` | Clock insertion and skew; the memory set of every netlist |
+| `make check-clocks`, `make check-netlists` | Clock insertion and skew; the memory set of the netlists, GDS and views |
 | `make scan-sim`, `make x-sim`, `make equiv` | Scan shift through every chain, reset from X, equivalence with the RTL |
-| `make views` | Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
+| `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty and SDC per corner, netlist, SPEF at max and min RC), and their check against the routed block |
+| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off |
+| `make timing-classes`, `make latency-table`, `make pictures-routed` | Records of a sign-off run: worst paths by class, latency by pitch, placement by unit and congestion |
 | `make power-sources` | Supply feed points of the sign-off configuration from the routed layout |
-| `make signoff` | Every level from a clean checkout to GDS, the own checks, then the whole sign-off |
 
 `make ci` is what continuous integration runs (`.ci/run`).
