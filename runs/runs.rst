@@ -135,3 +135,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,487,100 (65.8%)
      - route_08.rst
+   * - release_1_0
+     - 72d4620
+     - GDS, release sign-off from a clean checkout (PASS)
+     - +0.228 (sign-off)
+     - 0.0
+     - +0.072 (sign-off)
+     - 20
+     - 0
+     - 1,487,100 (65.8%)
+     - release_1_0.rst

@@ -53,9 +53,14 @@ apply: sign-off times the whole block at once.
 
 ## Release
 
-Release 1.0 is described in runs/release_1_0.rst, which gives the
-commit of the release run, its verdict lines and the results of the
-project's own checks.
+Release 1.0 is commit 72d4620. `signoff run --release` on a clean
+checkout of that commit, after `make ci` on the same build with an
+empty HOME, ended with SIGNOFF PASS, nothing open, and every own check
+passing (runs/release_1_0.rst). Its layout and figures are those of run
+route_08, which the targets table gives. The hand-off views are the LEF
+and Liberty files in views/, and make views rebuilds them with the GDS,
+netlist, SPEF and SDC. What is closed and what stays open is listed
+below; no open item is a sign-off miss.
 
 ## Open items
 
