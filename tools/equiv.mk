@@ -5,6 +5,9 @@
 
 EQUIV_DIR ?= $(DESIGN_HOME)/build/equiv
 
+# RTL of the reference; the ECO's checks name its patched copy
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+
 EQUIV_THREADS = 4
 EQUIV_WALL    = 600
 EQUIV_LIBERTY = $(shell printf "'%s', " $(SLOW_LIB_FILES) | sed 's/, $$//')
@@ -37,7 +40,7 @@ define equiv_reference
 	mkdir -p $(1)/in
 	gatesyn ref --top $(DESIGN_NAME) -G TAPS=$(TAPS) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	  --remove-port scan_out --threads $(EQUIV_THREADS) \
-	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(EQUIV_RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { tail -5 $(1)/ref.log; exit 1; }
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
 	  -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
