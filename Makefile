@@ -15,8 +15,13 @@ LOGS    := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 HASHES  := $(WORK_HOME)/hashes
 
+# Routed layout of the checks and views below, and its synthesized
+# netlist. The ECO of release 1.1 points them at its own variant.
+FINAL       ?= $(RESULTS)
+FINAL_SYNTH ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
+
 # Netlist of the gate-level simulations and the equivalence proof
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(FINAL)/6_final.v
 
 .PHONY: synth floorplan place cts route final check check-clocks check-netlists check-netlists-negative pictures timing FORCE
 
@@ -122,26 +127,29 @@ check: $(CHECKED_DEF)
 
 # Insertion delay and skew of both trees on the routed layout, at the
 # slow corner
-check-clocks: $(RESULTS)/6_final.odb
-	CHECK_ODB=$< CHECK_SDC=$(RESULTS)/6_final.sdc CHECK_LIBS="$(SLOW_LIB_FILES)" KIT_DIR=$(KIT_DIR) \
-	  $(LAYOUT_RUN) flow/check_clocks.tcl > $(REPORTS)/check_clocks.log 2>&1 \
-	  || { grep -E "^(PASS|FAIL)|failed|rror" $(REPORTS)/check_clocks.log; exit 1; }
-	grep -E "^(PASS|FAIL)" $(REPORTS)/check_clocks.log
+CLOCKS_LOG ?= $(REPORTS)/check_clocks.log
+
+check-clocks: $(FINAL)/6_final.odb
+	mkdir -p $(dir $(CLOCKS_LOG))
+	CHECK_ODB=$< CHECK_SDC=$(FINAL)/6_final.sdc CHECK_LIBS="$(SLOW_LIB_FILES)" KIT_DIR=$(KIT_DIR) \
+	  $(LAYOUT_RUN) flow/check_clocks.tcl > $(CLOCKS_LOG) 2>&1 \
+	  || { grep -E "^(PASS|FAIL)|failed|rror" $(CLOCKS_LOG); exit 1; }
+	grep -E "^(PASS|FAIL)" $(CLOCKS_LOG)
 
 # No withdrawn or unknown macro in the synthesized or routed netlist,
 # the GDS's cell list or the hand-off views
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-NETLIST_FILES = $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
-                $(foreach folder,views $(VIEWS),$(addprefix $(folder)/$(DESIGN_NAME),.lef _slow.lib _fast.lib))
+NETLIST_FILES = $(FINAL_SYNTH) $(FINAL)/6_final.v $(FINAL)/6_final.gds \
+                $(foreach folder,$(VIEWS_COMMITTED) $(VIEWS),$(addprefix $(folder)/$(DESIGN_NAME),.lef _slow.lib _fast.lib))
 
-check-netlists: $(RESULTS)/6_final.odb
+check-netlists: $(FINAL)/6_final.odb
 	$(PYTHON_KLAYOUT) flow/check_netlists.py $(NETLIST_FILES)
 
 # Each kind of file with one withdrawn macro must fail the check
 STALE_DIR = $(REPORTS)/stale
-check-netlists-negative: $(RESULTS)/6_final.odb
+check-netlists-negative: $(FINAL)/6_final.odb
 	mkdir -p $(STALE_DIR)
-	for file in $(RESULTS)/6_final.v $(RESULTS)/6_final.gds views/$(DESIGN_NAME).lef views/$(DESIGN_NAME)_fast.lib; do \
+	for file in $(FINAL)/6_final.v $(FINAL)/6_final.gds $(VIEWS_COMMITTED)/$(DESIGN_NAME).lef $(VIEWS_COMMITTED)/$(DESIGN_NAME)_fast.lib; do \
 	  stale=$(STALE_DIR)/stale_$$(basename $$file); \
 	  $(PYTHON_KLAYOUT) flow/stale_macro.py $$file $$stale || exit 1; \
 	  if $(PYTHON_KLAYOUT) flow/check_netlists.py $$stale; then echo "NEGATIVE FAIL: $$stale passed"; exit 1; fi; \
@@ -218,7 +226,8 @@ timing-classes:
 # timing model, and with the test inputs free as in the layout, so that
 # every input has its arcs. The LEF and both Liberty files are committed
 # in views/ and must equal the ones built here.
-VIEWS      = $(WORK_HOME)/views
+VIEWS           ?= $(WORK_HOME)/views
+VIEWS_COMMITTED ?= views
 VIEW_SDC   = $(VIEWS)/views.sdc
 VIEW_LEFS  = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 VIEW_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -237,8 +246,8 @@ $(VIEW_SDC): constraints/func.sdc constraints/flow.sdc constraints/crossings.sdc
 	! grep -q 'set_driving_cell\|info script' $(VIEWS)/views_func.sdc $@.new
 	mv $@.new $@
 
-views: $(RESULTS)/6_final.odb $(VIEW_SDC)
-	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(RESULTS)/6_final.def VIEW_RC_RULES=$(VIEW_RULES) VIEW_DIR=$(VIEWS) \
+views: $(FINAL)/6_final.odb $(VIEW_SDC)
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_RC_RULES=$(VIEW_RULES) VIEW_DIR=$(VIEWS) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_extract.tcl \
 	  > $(VIEWS)/extract.log 2>&1 || { tail -5 $(VIEWS)/extract.log; exit 1; }
 	for corner in slow fast; do \
@@ -247,20 +256,20 @@ views: $(RESULTS)/6_final.odb $(VIEW_SDC)
 	    $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(FINAL)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	ls -l $(VIEWS)
 
 # The committed views against the routed block. CHECK_VIEWS_LEF and the
 # two Liberty names can point at other copies, such as broken ones.
-CHECK_VIEWS_LEF  ?= views/$(DESIGN_NAME).lef
-CHECK_VIEWS_SLOW ?= views/$(DESIGN_NAME)_slow.lib
-CHECK_VIEWS_FAST ?= views/$(DESIGN_NAME)_fast.lib
+CHECK_VIEWS_LEF  ?= $(VIEWS_COMMITTED)/$(DESIGN_NAME).lef
+CHECK_VIEWS_SLOW ?= $(VIEWS_COMMITTED)/$(DESIGN_NAME)_slow.lib
+CHECK_VIEWS_FAST ?= $(VIEWS_COMMITTED)/$(DESIGN_NAME)_fast.lib
 CHECK_VIEWS_DIR  ?= $(VIEWS)/check
 
 # $(1) LEF, $(2) slow Liberty, $(3) fast Liberty, $(4) work folder
 define check_views
 	mkdir -p $(4)
-	python3 flow/check_views.py --def $(RESULTS)/6_final.def --odb $(RESULTS)/6_final.odb \
+	python3 flow/check_views.py --def $(FINAL)/6_final.def --odb $(FINAL)/6_final.odb \
 	  --lef $(1) --liberty slow=$(2) --liberty fast=$(3) --constraints $(VIEW_SDC) \
 	  --spef slow=$(VIEWS)/$(DESIGN_NAME)_slow.spef --spef fast=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
 	  --sdc slow=$(VIEWS)/$(DESIGN_NAME)_slow.sdc --sdc fast=$(VIEWS)/$(DESIGN_NAME)_fast.sdc \
@@ -269,7 +278,7 @@ define check_views
 	@cat $(4)/check.log
 endef
 
-check-views: $(RESULTS)/6_final.odb
+check-views: $(FINAL)/6_final.odb
 	$(call check_views,$(CHECK_VIEWS_LEF),$(CHECK_VIEWS_SLOW),$(CHECK_VIEWS_FAST),$(CHECK_VIEWS_DIR))
 	@tail -n 1 $(CHECK_VIEWS_DIR)/check.log | grep -qx "VIEWS PASS" && [ "`cat $(CHECK_VIEWS_DIR)/check.status`" = 0 ]
 
@@ -282,7 +291,7 @@ define views_fail
 	  && grep -q '$(2)' $(1)/check.log || { echo "$(1): expected VIEWS FAIL on $(2)"; false; }
 endef
 
-check-views-negative: $(RESULTS)/6_final.odb
+check-views-negative: $(FINAL)/6_final.odb
 	mkdir -p $(VIEWS)/negative_lib $(VIEWS)/negative_lef
 	python3 flow/break_views.py setup pix_in_valid 0.020 $(CHECK_VIEWS_SLOW) $(VIEWS)/negative_lib/$(DESIGN_NAME)_slow.lib
 	$(call check_views,$(CHECK_VIEWS_LEF),$(VIEWS)/negative_lib/$(DESIGN_NAME)_slow.lib,$(CHECK_VIEWS_FAST),$(VIEWS)/negative_lib)
@@ -324,23 +333,34 @@ routed: $(RESULTS)/6_final.odb
 # Feed points of the sign-off configuration, rewritten from the routed
 # layout's TopMetal1 straps
 power-sources: $(RESULTS)/6_final.odb
-	python3 flow/power_sources.py $(RESULTS)/6_final.def $(SIGNOFF_CONFIG)
+	python3 flow/power_sources.py $(RESULTS)/6_final.def signoff/compare_engine_common.toml
 
-ci: model-test function final check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim
+# Release 1.0, then the ECO of release 1.1 (eco/eco.mk) through
+# detailed routing with its equivalence
+ci: model-test function final check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim \
+    check-release eco-cases eco-model-test eco-function eco-bench-released eco-layout eco-equiv
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
-# the project's own checks
-signoff: final check check-clocks views check-views check-netlists scan-sim x-sim equiv
+# the project's own checks, for release 1.0 and for the ECO of 1.1
+signoff: signoff-release signoff-eco
+
+signoff-release: final check check-clocks views check-views check-netlists scan-sim x-sim equiv check-release
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
+
+signoff-eco: eco-cases eco-model-test eco-bench-released eco eco-check-clocks eco-check-views eco-same-lef \
+             eco-check-netlists eco-scan-sim eco-x-sim eco-equiv
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(ECO)
 
 # Latency of every bench case by pitch, from the bench logs of a whole
 # sign-off run (SIGNOFF_OUT)
-SIGNOFF_OUT ?= build/signoff/compare_engine
+SIGNOFF_OUT   ?= build/signoff/compare_engine
+LATENCY_TABLE ?= runs/latency_by_pitch.rst
 
 latency-table:
-	python3 tests/latency_table.py $(SIGNOFF_OUT) -o runs/latency_by_pitch.rst
+	python3 tests/latency_table.py $(SIGNOFF_OUT) -o $(LATENCY_TABLE)
 
-.PHONY: model-test function early routed power-sources views ci signoff check-slack latency-table
+.PHONY: model-test function early routed power-sources views ci signoff signoff-release signoff-eco check-slack latency-table
 
 include tools/gates.mk
 include tools/equiv.mk
+include eco/eco.mk
