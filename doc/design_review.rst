@@ -290,3 +290,46 @@ gives each with its failing case and the run that shows the result.
        114.6 um: 126 pins at about 0.96 um on Metal2.
      - make check (pin-sides), make check-views (LEF pins), routing
        of run route_08 with no violation.
+
+6. Release 1.1 change
+=====================
+
+Release 1.1 makes threshold 255 mask its position (specification,
+section 2.5). The change is a functional ECO on the release 1.0 layout.
+Table 6 gives its hazards and the test that covers each.
+
+.. list-table:: Table 6. Hazards of the release 1.1 change
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - A recipe written for release 1.0 used 255 to report only the
+       most extreme differences. On release 1.1 those positions go
+       silent.
+     - High
+     - The integration notes (section 8) tell software to use 254,
+       which still hits at ``|diff8|`` of 2032 and more. The interface
+       states the code 255 in the register map.
+     - Bench cases mask_int and mask_frac (254 beside 255, 254 hits
+       at the extremes) and the model tests of threshold 254.
+   * - E2
+     - A masked lane beside a hit in the same group loses its DIFF
+       field, or sets its HIT bit.
+     - Medium
+     - The mask gates the HIT bit alone. The DIFF field follows
+       lane_valid as before.
+     - Bench cases mask_int and mask_frac in the runs pitches,
+       bubbles and random (HIT clear, DIFF present), and the model
+       test of a masked lane in a record.
+   * - E3
+     - A group whose only hits were masked still writes a record.
+     - Medium
+     - The record is written when the hit mask is not zero, and the
+       masked lanes no longer set it.
+     - Bench cases mask_int and mask_frac (29 such groups in each),
+       and the model test of a masked-only group.

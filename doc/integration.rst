@@ -362,3 +362,11 @@ pixel reset the engine must be applied again. After a request
 time-out (a stopped pixel clock) every apply and map access is refused
 until a pixel reset. The register map and every response are in the
 interface document.
+
+From release 1.1 on, the map code 255 masks its position, which then
+never reports a defect. Scribe lines, alignment marks and test
+structures get 255. A recipe written for release 1.0 that used 255 to
+report only the most extreme differences must use 254 instead, which
+keeps a hit for ``|diff8|`` of 2032 and more. No register tells the
+two releases apart, so a recipe must be written for the release that
+the chip carries.

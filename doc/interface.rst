@@ -71,7 +71,11 @@ Address            Name      Access  Reset        Contents
 =================  ========  ======  ===========  ==================================================
 
 Reference tap t = 0 to 7 is tap 0, 1, 2, 3, 5, 6, 7, 8. Coefficient i runs
-from 0 to TAPS - 1, oldest sample first. Reads of CONTROL return 0.
+from 0 to TAPS - 1, oldest sample first. In a MAP entry, byte b holds the
+threshold of position 4e + b. From release 1.1 on, the code 255 masks its
+position, which then never gives a hit. Codes 0 to 254 set the threshold
+at 8 times the code in 1/8 grey level (Compare engine specification,
+section 2.5). In release 1.0 the code 255 is an ordinary threshold. Reads of CONTROL return 0.
 Status bits reach the fabric through synchronizers and lag the pixel
 domain by up to three clk_fab cycles. After a fabric reset they read
 BUSY = 1 and PIX_RESET = 1 until the synchronizers have filled.

@@ -98,11 +98,19 @@ The eight reference values of a pixel are ranked. With m4 and m5 the
 ``med8 = m4 + m5``, and::
 
     diff8 = 8 * pixel[n] - med8                (signed, -2046 to 2040)
-    hit   = valid and (|diff8| >= 8 * threshold)
+    hit   = valid and (threshold != 255) and (|diff8| >= 8 * threshold)
     diff  = (diff8 + 4) >> 3                   (signed 9-bit, -256 to 255)
 
 The shift is arithmetic. The range of diff fits 9 bits, so no
 saturation is applied. A threshold of 0 makes every valid pixel a hit.
+
+Threshold 255 masks its position, so that scribe lines, alignment marks
+and test structures never report a defect. This is the rule of release
+1.1. In release 1.0 the hit is ``valid and (|diff8| >= 8 * threshold)``
+at every threshold, so 255 still gives a hit when ``|diff8|`` reaches
+2040 (pixel 255 against a median of 0). A masked lane is otherwise
+unchanged: it still carries its diff when another lane of its group
+hits, and a group whose only hits were masked writes no record.
 
 2.6 Region map position
 -----------------------
