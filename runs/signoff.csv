@@ -15,3 +15,19 @@ compare_engine,setup_slack_ns,0.275507
 compare_engine,synth_cells,82825
 compare_engine,timed_endpoints,50977
 compare_engine,wire_length_um,4.93367e+06
+compare_engine_care_mask,bench_latency_cycles,15
+compare_engine_care_mask,bench_pixels_per_cycle,4
+compare_engine_care_mask,cell_area_um2,1.48733e+06
+compare_engine_care_mask,core_area_um2,3.80603e+06
+compare_engine_care_mask,die_area_um2,3.92903e+06
+compare_engine_care_mask,excepted_endpoints,1676
+compare_engine_care_mask,exceptions,13
+compare_engine_care_mask,hold_slack_ns,0.071524
+compare_engine_care_mask,latency_spread_cycles,0
+compare_engine_care_mask,max_delays_ns,7.843
+compare_engine_care_mask,period_ns,7.843
+compare_engine_care_mask,power_mw,63.9307
+compare_engine_care_mask,setup_slack_ns,0.227761
+compare_engine_care_mask,synth_cells,82942
+compare_engine_care_mask,timed_endpoints,50977
+compare_engine_care_mask,wire_length_um,4.91661e+06
