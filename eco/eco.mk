@@ -183,3 +183,14 @@ eco-picture: $(ECO_RESULTS)/6_final.odb
 	  --title "Release 1.1 ECO ($(ECO)) on the release 1.0 layout, $(ECO_PICTURE_RUN)" --output $(ECO_PICTURE)
 
 .PHONY: eco-picture
+
+# ====================================================================
+# Latency by pitch of the ECO's bench
+# ====================================================================
+
+# The patched copy's table script reads the patched design and cases
+eco-latency-table: $(ECO_DESIGN)
+	python3 -B $(ECO_SRC)/tests/latency_table.py $(ECO_SIGNOFF) --design $(ECO_DESIGN) --root . \
+	  -o runs/latency_by_pitch_1_1.rst
+
+.PHONY: eco-latency-table
