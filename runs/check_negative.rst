@@ -117,6 +117,31 @@ the build folder and not kept.
        DEF
      - Stops for each (no cell of compare, DEF parser error, no such
        file)
+   * - make eco-cases
+     - Patched copy whose mask_int.rec has one character changed
+     - FAIL, the file differs from the generator's at byte 130
+   * - make check-release
+     - Hash list of release 1.0 with the DEF's hash changed in its
+       first digit
+     - FAIL, 6_final.def FAILED, 6_final.v OK
+   * - make eco-bench-released
+     - The patched bench reading the released case folder (the bench's
+       default), before the copy's folder was passed to it
+     - FAIL, run pitches failed on a missing case file, not on a
+       masked case
+   * - flow/eco_cone.py
+     - Register pattern written in a form that matched no register
+     - Stops, no register matches
+   * - flow/eco_except.py
+     - Change list without a removed cell
+     - Stops, no removed cell
+   * - flow/eco_picture.py
+     - Change list naming an added cell that is not in the ECO DEF, an
+       empty change list, a missing file
+     - Stops for each
+   * - latency_table.py of the patched copy
+     - ECO sign-off folder read with the released design description
+     - FAIL, the report does not list the bench among its inputs
 
 4. Not checked
 ==============
@@ -127,4 +152,6 @@ timing-classes and picture rows were run on scratch copies during
 their development on the layout of commit 72b04c5 (or, for
 timing-classes, on an earlier sign-off folder of the same session);
 make check-netlists-negative and make check-views-negative were run
-again on run route_08.
+again on run route_08. The rows from make eco-cases on were run on
+the working build of run eco_01. make eco-same-lef compares with cmp
+and was not run on a wrong input.

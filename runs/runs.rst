@@ -145,3 +145,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,487,100 (65.8%)
      - release_1_0.rst
+   * - eco_01
+     - 4b8ad6d
+     - ECO of release 1.1 on the release 1.0 layout, whole sign-off (PASS)
+     - +0.228 (sign-off)
+     - 0.0
+     - +0.072 (sign-off)
+     - 0 (incremental)
+     - 0
+     - 1,487,330 (65.8%)
+     - eco_01.rst
