@@ -338,7 +338,7 @@ power-sources: $(RESULTS)/6_final.odb
 # Release 1.0, then the ECO of release 1.1 (eco/eco.mk) through
 # detailed routing with its equivalence
 ci: model-test function final check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim \
-    check-release eco-cases eco-model-test eco-function eco-bench-released eco-layout eco-equiv
+    check-release eco-cases eco-model-test eco-function eco-bench-released eco-layout eco-equiv eco-check-release
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
 # the project's own checks, for release 1.0 and for the ECO of 1.1
@@ -348,7 +348,7 @@ signoff-release: final check check-clocks views check-views check-netlists scan-
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
 
 signoff-eco: eco-cases eco-model-test eco-bench-released eco eco-check-clocks eco-check-views eco-same-lef \
-             eco-check-netlists eco-scan-sim eco-x-sim eco-equiv
+             eco-check-netlists eco-scan-sim eco-x-sim eco-equiv eco-check-release
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(ECO)
 
 # Latency of every bench case by pitch, from the bench logs of a whole

@@ -111,8 +111,10 @@ eco-layout: $(ECO_RESULTS)/6_final.odb
 # The routed DEF and netlist of release 1.0, as a clean checkout of its
 # commit built them (sha256sum of 6_final.def and 6_final.v). Nothing
 # above may change them.
-check-release: $(RESULTS)/6_final.v
+check-release eco-check-release: $(RESULTS)/6_final.v
 	cd $(RESULTS) && sha256sum --strict -c $(DESIGN_HOME)/eco/release_1_0.sha256
+
+# eco-check-release repeats the check once the ECO's targets have run
 
 # ====================================================================
 # Checks and views of the ECO layout
@@ -134,7 +136,7 @@ eco-same-lef: eco-views
 # Patch, synthesis, ECO stage, GDS and views from a clean build
 eco: eco-cases eco-model-test eco-layout eco-views
 
-.PHONY: check-release eco eco-same-lef eco-equiv eco-scan-sim eco-x-sim eco-views eco-check-views eco-check-netlists eco-check-clocks
+.PHONY: check-release eco-check-release eco eco-same-lef eco-equiv eco-scan-sim eco-x-sim eco-views eco-check-views eco-check-netlists eco-check-clocks
 
 # ====================================================================
 # Bench, mutants and coverage of the patched RTL
