@@ -51,6 +51,16 @@ its own derates to the block's arcs as to any cell; with the 5% of the
 block's constraints the model's port timing matches the flat block
 within 4.2 ps (make check-views).
 
+Release 1.1 is the same block after a functional ECO (threshold 255
+masks its position). make eco-views writes its views in the same way,
+and its LEF and both Liberty files are committed in views/care_mask/.
+Pins, outline and obstructions are frozen, so its LEF equals release
+1.0's byte for byte (make eco-same-lef). Its slow Liberty file differs from
+release 1.0's by up to 27 ps (the rst_pix_n constraint) and by under
+5 ps elsewhere, because the router also rerouted wires of six clock
+nets near the change. The chip must be timed with the views of the
+release that it carries.
+
 2. Pins
 =======
 

@@ -153,6 +153,15 @@ constraints, no derates) and the whole block's worst paths at sign-off.
      - +0.072
      - sign-off
 
+Of the nets that both layouts hold, 142 have other wiring after the
+ECO. Six of them are clock nets near the change (clknet_0__000769_,
+clknet_3_1_0_clk_pix, clknet_leaf_0__000769_, clknet_leaf_1__000770_,
+clknet_leaf_480_clk_pix and clknet_leaf_486_clk_pix), which the router
+moved although no clock pin changed. Sign-off's clock_tree item, which
+compares the tree's cells, places and sinks, passes. The slow Liberty
+view moved by up to 27 ps on the rst_pix_n constraint and by under 5 ps
+elsewhere.
+
 The block's worst paths are the same paths as in release 1.0 (cand_ready
 into the FIFO output registers for setup, rst_pix_n into the pixel
 reset synchronizer for hold), which the ECO does not touch.

@@ -155,3 +155,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,487,330 (65.8%)
      - eco_01.rst
+   * - release_1_1
+     - 1142349
+     - ECO of release 1.1, make signoff and release sign-off from a clean checkout (PASS)
+     - +0.228 (sign-off)
+     - 0.0
+     - +0.072 (sign-off)
+     - 0 (incremental)
+     - 0
+     - 1,487,330 (65.8%)
+     - release_1_1.rst

@@ -20,11 +20,13 @@ runs/route_08.rst shows the placement by unit and the congestion map.
 
 ## Status
 
-The design is signed off. `make signoff` on a clean checkout of commit
-72b04c5, with an empty build folder, rebuilt every stage to GDS, ran the
+The design is signed off, as release 1.0 and as release 1.1 (below).
+For release 1.0, `make signoff` on a clean checkout of commit 72b04c5,
+with an empty build folder, rebuilt every stage to GDS, ran the
 project's own checks and then the whole `signoff run`, which ended with
 SIGNOFF PASS and its figures within the record (run route_08). Every
-figure below comes from that run unless the row names another source.
+figure in the first table comes from that run unless the row names
+another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,6 +46,39 @@ figure below comes from that run unless the row names another source.
 | Equivalence | layout netlist equal to the RTL | proved (scan_en held at 0) | route_08, make equiv |
 | Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | built per corner; committed LEF and Liberty equal the rebuilt ones; Liberty arcs within 4.2 ps of the block | route_08, make views, make check-views |
 
+### Release 1.1
+
+Release 1.1 makes threshold 255 mask its position, so that scribe lines,
+alignment marks and test structures never report a defect
+(specification, section 2.5). It is a functional ECO on the release 1.0
+layout: the RTL, model, bench and case changes are one patch
+(eco/care_mask.patch) that make applies to a copy under build/, and the
+layout change is a script on the released routed database
+(flow/eco_care_mask.tcl). Its sign-off configuration is
+signoff/compare_engine_care_mask.toml, with the same locked limits, a
+[frozen] table against the release 1.0 DEF and goals of its own. The
+table gives release 1.1 beside release 1.0. The 1.1 figures come from
+run eco_01 (working build of commit 4b8ad6d, whole sign-off PASS,
+runs/eco_01.rst), whose figures the clean-checkout run release_1_1 of
+commit 1142349 repeated, and the 1.0 figures from run route_08.
+
+| Target | Specification | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Pixel clock, slow corner | 7.843 ns | setup slack +0.228 ns | +0.228 ns |
+| Hold, every mode and corner | 0 ns or better | +0.072 ns (shift, fast) | +0.072 ns (shift, fast) |
+| Throughput | 4.0 pixels per cycle | 4.000 | 4.000 |
+| Latency after the pixel four pitches ahead | constant, at most 15 | 15 at 17 pitches, spread 0 | 15 at 19 pitches, spread 0 (runs/latency_by_pitch_1_1.rst) |
+| Cells as placed | about 105,000 | 99,492 after routing | 99,515 after the ECO |
+| Die, outline | at most 3,930,000 um2 | 3,929,029 um2 | 3,929,029 um2, frozen |
+| Routing | clean | 0 router violations, 0 DRC, LVS and antennas clean | the same |
+| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix 1.73 to 2.08 ns | the same tree, frozen |
+| Static IR drop | 3% per rail | 0.20% at 63.9 mW | 0.20% at 63.9 mW |
+| Coverage | 90% of lines and branches | 99.42%, 99.31% | 99.42%, 99.31% |
+| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Equivalence | layout netlist equal to its RTL | proved | proved against the patched RTL |
+| ECO size | set from the patch: added at most 191, removed 170, moved 0, nets routed again 516 | | 176, 153, 0, 471 |
+| Hand-off views | LEF, Liberty at both corners | views/ | views/care_mask/ (LEF equal to 1.0's) |
+
 RTL freeze: the RTL is frozen as of commit 1ee2a0b; its files last
 changed in commit 1bfd0b8. A later RTL change must name the report,
 review finding or failing test that needs it.
@@ -62,12 +97,24 @@ and Liberty files in views/, and make views rebuilds them with the GDS,
 netlist, SPEF and SDC. What is closed and what stays open is listed
 below; no open item is a sign-off miss.
 
+Release 1.1 is commit 1142349. `make signoff` on a clean checkout of
+that commit, with an empty build folder and an empty HOME, rebuilt and
+signed off both releases (SIGNOFF PASS for compare_engine and for
+compare_engine_care_mask, every own check passing, the ECO's DEF and
+netlist byte-identical to run eco_01's), and `signoff run --release` on
+the ECO's configuration then ended with SIGNOFF PASS, nothing open
+(runs/release_1_1.rst). Its hand-off views are the LEF and Liberty
+files in views/care_mask/, and make eco-views rebuilds them with the
+GDS, netlist, SPEF and SDC.
+
 ## Open items
 
 What is closed: the specification, reference model, RTL, testbench,
 constraints by mode, floorplan, scan, clock trees, routing, hold repair
 on the routed layout, GDS and the hand-off views, with sign-off passing
-on a clean rebuild. signoff/pending lists no item.
+on a clean rebuild; and the release 1.1 ECO (patch, cases, ECO stage,
+its configuration, views and records), signed off from a clean checkout
+with --release. signoff/pending lists no item.
 
 What is open or not checked, each with its reason and the run that shows it:
 
@@ -104,6 +151,26 @@ What is open or not checked, each with its reason and the run that shows it:
   latency, and the run reset_map finishes no case
   (runs/latency_by_pitch.rst).
 
+Open for the release 1.1 ECO (runs/eco_01.rst):
+
+- Sign-off's mutant draw placed no mutant in the new term of the hit
+  expression. Twelve hand-made mutants of it failed the bench once, but
+  they are not in any make target.
+- The ECO stage's timing repair after extraction runs only on a miss,
+  which did not happen, so it has not been seen to work.
+- The router rerouted wires of six clock nets near the change, and 142
+  nets in all have other wiring; sign-off's frozen clock_tree item
+  compares cells, places and sinks, not wires. The slow Liberty view
+  moved by up to 27 ps (rst_pix_n constraint).
+- Fill cells that the new cells displaced (805, with 755 new ones in
+  freed sites) are not listed under [frozen] except, since sign-off's
+  placement item does not count fill.
+- CI runs the patched bench, mutants and coverage, the negative bench
+  on the released RTL, the ECO stage through detailed routing and GDS,
+  and its equivalence. It leaves out the ECO's views and their check,
+  its scan and four-state simulations and its whole sign-off, which
+  make signoff runs.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -114,7 +181,8 @@ What is open or not checked, each with its reason and the run that shows it:
 | tests/ | Bench cases (tests/cases/, generated by gen_cases.py), gate-level testbenches, the latency table script |
 | constraints/ | SDC by mode: func, shift, and the flow's own |
 | flow/ | Layout settings and hooks: floorplan, macros, regions, pins, grid, scan, hold repair, checks, views, pictures |
-| views/ | Committed hand-off LEF and Liberty views, generated by make views |
+| views/ | Committed hand-off LEF and Liberty views, generated by make views; views/care_mask/ holds release 1.1's, generated by make eco-views |
+| eco/ | The release 1.1 patch, its make include, the copy's design description and the release 1.0 hashes |
 | tools/ | Tool-specific commands, synthesis script and versions (tools/README.rst) |
 | signoff/ | Sign-off configuration, locked limits and open items |
 | doc/ | Specification, interface, design review, memory plan, integration notes |
@@ -131,13 +199,17 @@ and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model test, sign-off of the RTL (lock, design, bench, mutants, coverage), the flow to GDS, the placed-design, slack and clock checks, the views and their check, the netlist check, the early sign-off run, the routed sign-off checks with the bench and goals, equivalence and both gate-level runs |
+| `make ci` | The test command: model test, sign-off of the RTL (lock, design, bench, mutants, coverage), the flow to GDS, the placed-design, slack and clock checks, the views and their check, the netlist check, the early sign-off run, the routed sign-off checks with the bench and goals, equivalence and both gate-level runs; then the release 1.0 hashes and the release 1.1 ECO (patched cases and model, bench, mutants and coverage, the negative bench, the ECO stage to GDS and its equivalence) |
 | `make final` | Synthesis, floorplan, placement, clock tree, routing with hold repair, and GDS, each stage saved under build/ |
 | `make check` | The placed design against the floorplan, cell count and scan targets |
 | `make check-clocks`, `make check-netlists` | Clock insertion and skew; the memory set of the netlists, GDS and views |
 | `make scan-sim`, `make x-sim`, `make equiv` | Scan shift through every chain, reset from X, equivalence with the RTL |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty and SDC per corner, netlist, SPEF at max and min RC), and their check against the routed block |
-| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off |
+| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off, for release 1.0 and then for the release 1.1 ECO |
+| `make eco` | Release 1.1: patched copy, its case and model checks, synthesis, the ECO stage on the released database, GDS and views |
+| `make eco-equiv`, `make eco-check-views`, `make eco-same-lef`, `make eco-scan-sim`, `make eco-x-sim`, `make eco-check-netlists`, `make eco-check-clocks` | The own checks on the ECO layout |
+| `make eco-bench-released`, `make check-release` | The patched bench must fail on the released RTL; the release 1.0 DEF and netlist must be unchanged |
+| `make eco-latency-table`, `make eco-picture` | Latency by pitch of the ECO's bench, and the picture of its changes |
 | `make timing-classes`, `make latency-table`, `make pictures-routed` | Records of a sign-off run: worst paths by class, latency by pitch, placement by unit and congestion |
 | `make power-sources` | Supply feed points of the sign-off configuration from the routed layout |
 
