@@ -20,7 +20,7 @@ def pending_keys(path):
 
 def main():
     report, stage = pathlib.Path(sys.argv[1]), sys.argv[2]
-    listed = pending_keys(pathlib.Path("signoff/pending"))
+    listed = pending_keys(pathlib.Path("tb/pending"))
     text = report.read_text() if report.is_file() else ""
     failed = 0
     for kind in ("max", "min"):
@@ -39,7 +39,7 @@ def main():
         if slack >= 0.0:
             print(f"PASS {stage} {kind}: worst slack {slack:.3f} ns")
         elif key in listed:
-            print(f"OPEN {stage} {kind}: worst slack {slack:.3f} ns, listed as {key} in signoff/pending")
+            print(f"OPEN {stage} {kind}: worst slack {slack:.3f} ns, listed as {key} in tb/pending")
         else:
             print(f"FAIL {stage} {kind}: worst slack {slack:.3f} ns")
             failed += 1
