@@ -3,6 +3,14 @@
 # Clock domain crossing bounds, shared by every mode
 # ====================================================================
 
+# One pixel period bounds each crossing: the standard grade's, unless a
+# speed grade passes its own as CE_CROSSING_BOUND (func.sdc reads the
+# same variable, since it bounds the pixel reset before this file)
+set crossing_bound 7.843
+if {[info exists ::env(CE_CROSSING_BOUND)]} {
+  set crossing_bound $::env(CE_CROSSING_BOUND)
+}
+
 proc crossing_registers {clock pattern} {
   set found {}
   foreach cell [all_registers -clock $clock -cells] {
@@ -30,9 +38,9 @@ set pix_launch [all_registers -clock clk_pix -clock_pins]
 # Each crossing into a synchronizer is bounded by one pixel period so
 # that the synchronizer gets a full settling cycle. It has no hold
 # check, because the destination clock is asynchronous to the source.
-set_max_delay 7.843 -ignore_clock_latency -from $fab_launch -to $pix_sync_first
+set_max_delay $crossing_bound -ignore_clock_latency -from $fab_launch -to $pix_sync_first
 set_false_path -hold -from $fab_launch -to $pix_sync_first
-set_max_delay 7.843 -ignore_clock_latency -from $pix_launch -to $fab_sync_first
+set_max_delay $crossing_bound -ignore_clock_latency -from $pix_launch -to $fab_sync_first
 set_false_path -hold -from $pix_launch -to $fab_sync_first
 
 # ====================================================================
@@ -54,7 +62,7 @@ foreach pattern {request_okay request_rdata} {
 # Qualified words are stable for at least two destination cycles
 # before the synchronized request or acknowledge lets them be sampled.
 # The bound of one pixel period keeps them ahead of that qualifier.
-set_max_delay 7.843 -ignore_clock_latency -from $fab_launch -to $pix_qualified
+set_max_delay $crossing_bound -ignore_clock_latency -from $fab_launch -to $pix_qualified
 set_false_path -hold -from $fab_launch -to $pix_qualified
-set_max_delay 7.843 -ignore_clock_latency -from $pix_launch -to $fab_qualified
+set_max_delay $crossing_bound -ignore_clock_latency -from $pix_launch -to $fab_qualified
 set_false_path -hold -from $pix_launch -to $fab_qualified

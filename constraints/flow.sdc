@@ -43,5 +43,5 @@ set_max_transition 0.75 [current_design]
 # fabric's pixel reset status synchronizer. As an asynchronous input
 # into a synchronizer it takes the crossing bound of one pixel period
 # and no hold check, as in the crossing constraints.
-set_max_delay 7.843 -ignore_clock_latency -from [get_ports rst_pix_n] -to $fab_sync_first
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_pix_n] -to $fab_sync_first
 set_false_path -hold -from [get_ports rst_pix_n] -to $fab_sync_first

@@ -7,7 +7,19 @@
 # Clocks
 # ====================================================================
 
-create_clock -name clk_pix -period 7.843 [get_ports clk_pix]
+# The pixel period and the crossing bound are the standard grade's.
+# A speed grade passes its own as CE_PIX_PERIOD and CE_CROSSING_BOUND,
+# from its sign-off mode's variables or from its flow's environment.
+set pix_period 7.843
+if {[info exists ::env(CE_PIX_PERIOD)]} {
+  set pix_period $::env(CE_PIX_PERIOD)
+}
+set crossing_bound 7.843
+if {[info exists ::env(CE_CROSSING_BOUND)]} {
+  set crossing_bound $::env(CE_CROSSING_BOUND)
+}
+
+create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
 create_clock -name clk_fab -period 10.0  [get_ports clk_fab]
 
 set_clock_uncertainty -setup 0.235 [get_clocks clk_pix]
@@ -106,10 +118,10 @@ set_output_delay {*}$fab_outside -min 0.0 $fab_scan_out
 
 # rst_pix_n is asynchronous to clk_pix and reaches the two reset
 # synchronizers alone in this mode. Each path is bounded by one pixel
-# period and has no hold check, since the synchronizer settles a late
+# period (the crossing bound) and has no hold check, since the synchronizer settles a late
 # edge.
 set reset_synchronizers [get_cells {u_reset_pix.* u_clear_pix.*}]
-set_max_delay 7.843 -ignore_clock_latency -from [get_ports rst_pix_n] -to $reset_synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_pix_n] -to $reset_synchronizers
 set_false_path -hold -from [get_ports rst_pix_n] -to $reset_synchronizers
 
 # ====================================================================

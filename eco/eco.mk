@@ -116,6 +116,11 @@ check-release eco-check-release: $(RESULTS)/6_final.v
 
 # eco-check-release repeats the check once the ECO's targets have run
 
+# The routed DEF and netlist of release 1.1, as run eco_01 and a clean
+# checkout of its commit built them
+check-release-1-1: $(ECO_RESULTS)/6_final.odb
+	cd $(ECO_RESULTS) && sha256sum --strict -c $(DESIGN_HOME)/eco/release_1_1.sha256
+
 # ====================================================================
 # Checks and views of the ECO layout
 # ====================================================================
@@ -136,7 +141,7 @@ eco-same-lef: eco-views
 # Patch, synthesis, ECO stage, GDS and views from a clean build
 eco: eco-cases eco-model-test eco-layout eco-views
 
-.PHONY: check-release eco-check-release eco eco-same-lef eco-equiv eco-scan-sim eco-x-sim eco-views eco-check-views eco-check-netlists eco-check-clocks
+.PHONY: check-release eco-check-release check-release-1-1 eco eco-same-lef eco-equiv eco-scan-sim eco-x-sim eco-views eco-check-views eco-check-netlists eco-check-clocks
 
 # ====================================================================
 # Bench, mutants and coverage of the patched RTL

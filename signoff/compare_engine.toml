@@ -17,6 +17,19 @@ def   = "$flow/results/ihp-sg13g2/compare_engine/base/6_final.def"
 gds   = "$flow/results/ihp-sg13g2/compare_engine/base/6_final.gds"
 
 # ====================================================================
+# Modes
+# ====================================================================
+
+# The constraints' own figures are the standard grade's
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ====================================================================
 # Hand-off views
 # ====================================================================
 
