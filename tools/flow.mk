@@ -12,10 +12,11 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_dl* \
                  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
                  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
 
-# $(1) output folder, $(2) RTL files
+# $(1) output folder, $(2) RTL files, $(3) optional environment of the
+# run, such as a speed grade's period for the constraints
 define run_synthesis
 	mkdir -p $(1)
-	cd $(DESIGN_HOME) && \
+	cd $(DESIGN_HOME) && $(3) \
 	  SYNTH_DIR=$(1) DESIGN_NAME=$(DESIGN_NAME) TAPS=$(TAPS) SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
