@@ -129,9 +129,15 @@ check: $(CHECKED_DEF)
 # slow corner
 CLOCKS_LOG ?= $(REPORTS)/check_clocks.log
 
+# Stated offsets of the SRAM clock pins from the registers' mean late
+# arrival, {pattern min max} in ns. On the common tree every macro pin
+# lies within half the skew limit of the registers.
+SRAM_CLOCK_OFFSETS ?= {* -0.25 0.25}
+
 check-clocks: $(FINAL)/6_final.odb
 	mkdir -p $(dir $(CLOCKS_LOG))
 	CHECK_ODB=$< CHECK_SDC=$(FINAL)/6_final.sdc CHECK_LIBS="$(SLOW_LIB_FILES)" KIT_DIR=$(KIT_DIR) \
+	  CE_SRAM_OFFSETS="$(SRAM_CLOCK_OFFSETS)" \
 	  $(LAYOUT_RUN) flow/check_clocks.tcl > $(CLOCKS_LOG) 2>&1 \
 	  || { grep -E "^(PASS|FAIL)|failed|rror" $(CLOCKS_LOG); exit 1; }
 	grep -E "^(PASS|FAIL)" $(CLOCKS_LOG)
@@ -323,7 +329,7 @@ early: $(RESULTS)/3_place.def
 # The routed layout's legality, wiring, supplies and timing, and the
 # goals, which take the die area from the layout and the latency and
 # throughput from the bench. Sign-off fails on a miss that
-# signoff/pending does not list.
+# tb/pending does not list.
 ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack,bench,goals
 
 routed: $(RESULTS)/6_final.odb
