@@ -114,12 +114,13 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 
 # The placed design against the floorplan and scan targets. CHECKED_DEF
 # names another layout, such as a deliberately broken copy.
-CHECKED_DEF ?= $(RESULTS)/3_place.def
-CHECK_LOG   ?= $(REPORTS)/check_targets.log
+CHECKED_DEF   ?= $(RESULTS)/3_place.def
+CHECK_LOG     ?= $(REPORTS)/check_targets.log
+CHECK_REGIONS ?= $(RESULTS)/regions.txt
 
 check: $(CHECKED_DEF)
 	mkdir -p $(dir $(CHECK_LOG))
-	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHECK_REGIONS=$(RESULTS)/regions.txt \
+	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHECK_REGIONS=$(CHECK_REGIONS) \
 	  openroad -no_init -no_splash -exit -threads 1 \
 	  flow/check_targets.tcl > $(CHECK_LOG) 2>&1 \
 	  || { grep -E "^(PASS|FAIL)|failed" $(CHECK_LOG); exit 1; }
@@ -342,20 +343,28 @@ power-sources: $(RESULTS)/6_final.odb
 	python3 flow/power_sources.py $(RESULTS)/6_final.def signoff/compare_engine_common.toml
 
 # Release 1.0, then the ECO of release 1.1 (eco/eco.mk) through
-# detailed routing with its equivalence
+# detailed routing with its equivalence, then the speed grade
+# (grade/grade_140.mk) to GDS with its early and routed sign-off runs
+# and its equivalence
 ci: model-test function final check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim \
-    check-release eco-cases eco-model-test eco-function eco-bench-released eco-layout eco-equiv eco-check-release
+    check-release eco-cases eco-model-test eco-function eco-bench-released eco-layout eco-equiv eco-check-release \
+    check-release-1-1 grade-final grade-early grade-routed grade-equiv grade-check-release
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
-# the project's own checks, for release 1.0 and for the ECO of 1.1
-signoff: signoff-release signoff-eco
+# the project's own checks, for release 1.0, the ECO of 1.1 and the
+# speed grade
+signoff: signoff-release signoff-eco signoff-grade
 
 signoff-release: final check check-clocks views check-views check-netlists scan-sim x-sim equiv check-release
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
 
 signoff-eco: eco-cases eco-model-test eco-bench-released eco eco-check-clocks eco-check-views eco-same-lef \
-             eco-check-netlists eco-scan-sim eco-x-sim eco-equiv eco-check-release
+             eco-check-netlists eco-scan-sim eco-x-sim eco-equiv eco-check-release check-release-1-1
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(ECO)
+
+signoff-grade: grade-final grade-check grade-check-clocks grade-views grade-check-views grade-same-lef grade-same-lef-negative \
+               grade-check-netlists grade-scan-sim grade-x-sim grade-equiv grade-check-release
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE)
 
 # Latency of every bench case by pitch, from the bench logs of a whole
 # sign-off run (SIGNOFF_OUT)
@@ -365,8 +374,9 @@ LATENCY_TABLE ?= runs/latency_by_pitch.rst
 latency-table:
 	python3 tests/latency_table.py $(SIGNOFF_OUT) -o $(LATENCY_TABLE)
 
-.PHONY: model-test function early routed power-sources views ci signoff signoff-release signoff-eco check-slack latency-table
+.PHONY: model-test function early routed power-sources views ci signoff signoff-release signoff-eco signoff-grade check-slack latency-table
 
 include tools/gates.mk
 include tools/equiv.mk
 include eco/eco.mk
+include grade/grade_140.mk

@@ -61,6 +61,11 @@ foreach inst [$block getInsts] {
 # ====================================================================
 
 global_route -start_incremental
+# A flow variant may repair setup first, on the same extracted
+# parasitics, with CE_ECO_SETUP_MARGIN set
+if {[info exists ::env(CE_ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(CE_ECO_SETUP_MARGIN) -verbose
+}
 repair_timing -hold -setup_margin 0 -hold_margin $::env(CE_ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

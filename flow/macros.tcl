@@ -151,28 +151,59 @@ set ::floorplan_bands [dict create \
   middle_y0 $middle_y0 middle_y1 $middle_y1 other_share $other_share]
 
 # ====================================================================
+# Places
+# ====================================================================
+
+# A speed grade keeps the macros of the release that it replaces: with
+# CE_MACRO_DEF set, each macro takes its place and orientation from
+# that release's DEF, and the bands above keep their own sizes.
+set ::kept_macros {}
+if {[info exists ::env(CE_MACRO_DEF)]} {
+  source [file join [file dirname [info script]] outline_def.tcl]
+  set ::kept_macros [outline_def_macros $::env(CE_MACRO_DEF) {RM_IHPSG13_*}]
+  if {[dict size $::kept_macros] != 11} {
+    utl::error FLW 914 "$::env(CE_MACRO_DEF) places [dict size $::kept_macros] macros, not 11"
+  }
+}
+
+proc place_block {inst location orientation} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[info exists ::env(CE_MACRO_DEF)]} {
+    if {![dict exists $::kept_macros $name]} {
+      utl::error FLW 915 "$name has no place in $::env(CE_MACRO_DEF)"
+    }
+    lassign [dict get $::kept_macros $name] x y orient
+    puts [format "  %-44s kept at %.2f %.2f %s, computed %.2f %.2f %s" $name $x $y \
+      [dict get {N R0 FS MX} $orient] {*}$location $orientation]
+    set location [list $x $y]
+    set orientation [dict get {N R0 FS MX} $orient]
+  }
+  place_macro -macro_name [$inst getName] -location $location -orientation $orientation
+}
+
+# ====================================================================
 # Segments
 # ====================================================================
 
 foreach {tap index} {1 0 2 1 3 2} {
-  place_macro -macro_name [[dict get $segments $tap] getName] \
-    -location [list [expr {$core_x0 + $index * $row_step}] $north_y] -orientation R0
+  place_block [dict get $segments $tap] \
+     [list [expr {$core_x0 + $index * $row_step}] $north_y] R0
 }
 foreach {tap index} {6 0 7 1 8 2} {
-  place_macro -macro_name [[dict get $segments $tap] getName] \
-    -location [list [expr {$core_x0 + $index * $row_step}] $south_y] -orientation MX
+  place_block [dict get $segments $tap] \
+     [list [expr {$core_x0 + $index * $row_step}] $south_y] MX
 }
-place_macro -macro_name [[dict get $segments 5] getName] -location [list $core_x0 $pair_y] -orientation R0
-place_macro -macro_name [[dict get $segments 4] getName] \
-  -location [list $core_x0 [expr {$pair_y + $segment_height}]] -orientation MX
+place_block [dict get $segments 5] [list $core_x0 $pair_y] R0
+place_block [dict get $segments 4] \
+  [list $core_x0 [expr {$pair_y + $segment_height}]] MX
 
 # ====================================================================
 # FIFO pair and region map
 # ====================================================================
 
-place_macro -macro_name [$fifo_high getName] -location [list $fifo_x $fifo_y] -orientation MX
-place_macro -macro_name [$fifo_low getName] -location [list $fifo_x $fifo_low_y] -orientation R0
-place_macro -macro_name [$region_map getName] -location [list $map_x $map_y] -orientation R0
+place_block $fifo_high [list $fifo_x $fifo_y] MX
+place_block $fifo_low [list $fifo_x $fifo_low_y] R0
+place_block $region_map [list $map_x $map_y] R0
 
 foreach inst [concat [dict values $segments] $region_map $fifo_low $fifo_high] {
   $inst setPlacementStatus FIRM
