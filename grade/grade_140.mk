@@ -160,6 +160,12 @@ grade-same-lef: grade-views
 	python3 flow/compare_lef.py views/$(ECO)/$(DESIGN_NAME).lef $(GRADE_VIEWS)/$(DESIGN_NAME).lef \
 	  --table $(GRADE_LEF_TABLE) --title "Antenna figures that changed from release 1.1 to the speed grade"
 
+# The committed views' antenna changes, as the integration notes give
+# them (a generated file)
+grade-antenna-table:
+	python3 flow/compare_lef.py views/$(ECO)/$(DESIGN_NAME).lef views/$(GRADE)/$(DESIGN_NAME).lef \
+	  --table doc/antenna_changes_140.rst --title "Antenna figures that changed from release 1.1 to the speed grade"
+
 # A copy with cand_valid moved 2 um must fail that check
 grade-same-lef-negative: grade-views
 	mkdir -p $(GRADE_HOME)/negative_lef
@@ -173,7 +179,7 @@ grade-same-lef-negative: grade-views
 # GDS, netlist, SPEF, SDC, LEF and Liberty of the grade
 grade: grade-views
 
-.PHONY: grade-check-clocks-negative
+.PHONY: grade-check-clocks-negative grade-antenna-table
 .PHONY: grade grade-check grade-equiv grade-scan-sim grade-x-sim grade-views grade-check-views grade-check-views-negative \
         grade-check-netlists grade-check-clocks grade-same-lef grade-same-lef-negative
 
