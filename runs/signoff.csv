@@ -15,6 +15,22 @@ compare_engine,setup_slack_ns,0.275507
 compare_engine,synth_cells,82825
 compare_engine,timed_endpoints,50977
 compare_engine,wire_length_um,4.93367e+06
+compare_engine_140,bench_latency_cycles,15
+compare_engine_140,bench_pixels_per_cycle,4
+compare_engine_140,cell_area_um2,1.48208e+06
+compare_engine_140,core_area_um2,3.80603e+06
+compare_engine_140,die_area_um2,3.92903e+06
+compare_engine_140,excepted_endpoints,1676
+compare_engine_140,exceptions,13
+compare_engine_140,hold_slack_ns,0.071311
+compare_engine_140,latency_spread_cycles,0
+compare_engine_140,max_delays_ns,7.142
+compare_engine_140,period_ns,7.142
+compare_engine_140,power_mw,65.8093
+compare_engine_140,setup_slack_ns,0.074663
+compare_engine_140,synth_cells,83455
+compare_engine_140,timed_endpoints,50977
+compare_engine_140,wire_length_um,5.02431e+06
 compare_engine_care_mask,bench_latency_cycles,15
 compare_engine_care_mask,bench_pixels_per_cycle,4
 compare_engine_care_mask,cell_area_um2,1.48733e+06
