@@ -216,3 +216,6 @@ grade-check-release: $(GRADE_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-release check-release-1-1
 
 .PHONY: grade-check-release
+
+# The sign-off run of make signoff reads the grade's design description
+signoff-grade: $(GRADE_DESIGN)
