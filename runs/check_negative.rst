@@ -142,6 +142,37 @@ the build folder and not kept.
    * - latency_table.py of the patched copy
      - ECO sign-off folder read with the released design description
      - FAIL, the report does not list the bench among its inputs
+   * - make grade-same-lef-negative (flow/compare_lef.py)
+     - The grade's LEF with cand_valid moved 2 um; release 1.1's LEF
+       with one ANTENNADIFFAREA changed (antenna figures only); a
+       missing file
+     - LEF FAIL (exit 1) on the moved rectangle of cand_valid; LEF
+       PASS with 69 pins listed as changed; exit 2 on the missing file
+   * - make grade-check-clocks-negative (flow/check_clocks.tcl)
+     - The grade's layout checked with the common tree's window
+       (-0.25 to +0.25 ns) for every macro pin
+     - FAIL on the region map's clock pin (offset -0.404 ns) and on
+       no other item
+   * - flow/check_clocks.tcl
+     - The grade's layout of run grade_04, whose output registers
+       took two buffers in series
+     - FAIL, clk_pix skew 0.539 ns over 0.50
+   * - flow/outline_def.tcl
+     - Release 1.1's DEF without its DIEAREA line, without its PINS
+       section, and with a second shape on cand_ready
+     - Stops for each (FLW-0941, FLW-0943, FLW-0945)
+   * - flow/macros.tcl with CE_MACRO_DEF
+     - Macro names looked up with the database's escaped brackets, in
+       the script's first version
+     - Stops: segment 1's macro has no place in the DEF
+   * - make check-release-1-1
+     - Hash list of release 1.1 with the DEF's hash changed in its
+       first digit
+     - FAIL, 6_final.def FAILED, 6_final.v OK
+   * - grade/design_json.py
+     - A period for a clock that the design has not (clk_x), and a
+       period of 0
+     - Stops for each
 
 4. Not checked
 ==============
@@ -154,4 +185,6 @@ timing-classes, on an earlier sign-off folder of the same session);
 make check-netlists-negative and make check-views-negative were run
 again on run route_08. The rows from make eco-cases on were run on
 the working build of run eco_01. make eco-same-lef compares with cmp
-and was not run on a wrong input.
+and was not run on a wrong input. The rows from make
+grade-same-lef-negative on were run on the working builds of runs
+grade_04 and grade_05 and on scratch copies in /tmp.

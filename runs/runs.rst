@@ -165,3 +165,53 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,487,330 (65.8%)
      - release_1_1.rst
+   * - grade_01
+     - before 910fa2f (its flow without the three closure changes)
+     - Global route of the speed grade (7.142 ns)
+     - -0.229 after the tree, -0.205 at global route (flow)
+     - -6.148 after the tree
+     - +0.10
+     - not kept
+     - n/a
+     - n/a
+     - grade_01.rst
+   * - grade_02
+     - before 910fa2f (with the early clock branch)
+     - Global route
+     - +0.004 (flow, global route)
+     - 0.0
+     - +0.10
+     - 24
+     - n/a
+     - n/a
+     - grade_02.rst
+   * - grade_03
+     - before 910fa2f (grade_02 routed)
+     - Detailed route, sign-off slack check failed
+     - -0.401 (sign-off)
+     - -2.86 (sign-off)
+     - +0.093 (flow)
+     - 24
+     - not read
+     - n/a
+     - grade_03.rst
+   * - grade_04
+     - before 910fa2f (late clock in two rounds, setup repair to 0.05)
+     - Detailed route, sign-off slack and own clock check failed
+     - -0.035 (sign-off)
+     - -0.168 (sign-off)
+     - +0.090 (flow)
+     - n/a
+     - 0 (router)
+     - n/a
+     - grade_04.rst
+   * - grade_05
+     - 910fa2f (working build of 2c061c9)
+     - GDS, whole sign-off of the speed grade (PASS with --record)
+     - +0.075 (sign-off)
+     - 0.0
+     - +0.071 (sign-off)
+     - 22
+     - 0
+     - 1,482,082 (65.7%)
+     - grade_05.rst
