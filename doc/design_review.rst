@@ -333,3 +333,82 @@ Table 6 gives its hazards and the test that covers each.
        masked lanes no longer set it.
      - Bench cases mask_int and mask_frac (29 such groups in each),
        and the model test of a masked-only group.
+
+7. Speed grade 140 MHz
+======================
+
+The speed grade lays release 1.1's design out again at a 7.142 ns pixel
+clock in release 1.1's outline (specification, section 11). Its plan
+was reviewed once, against the requirements and the plan alone, before
+the work. Table 7 gives the findings, each with the check or run that
+covers it.
+
+.. list-table:: Table 7. Findings on the speed grade's plan
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - A check that the grade's LEF equals release 1.1's fails on a
+       correct block, because each pin's antenna figures change with
+       the new routing.
+     - High
+     - The LEF is compared with release 1.1's on everything but the
+       antenna statements: size, pin names and order, directions,
+       shapes, layers, supply straps and obstructions. The changed
+       antenna figures are listed for chip integration (integration
+       notes, section 9).
+     - make grade-same-lef (equal apart from antenna figures; 223 of
+       228 pins carry other figures) and make grade-same-lef-negative
+       (a copy with cand_valid moved 2 um fails).
+   * - S2
+     - Port budgets taken as 65% and 45% of 7.142 ns would give the
+       neighbours 0.46 and 0.32 ns less than the standard grade; a
+       layout at +0.05 ns on cand_ready would then miss by 0.27 ns
+       beside a merger timed to the standard grade.
+     - High
+     - The grade keeps the standard grade's absolute budgets: 5.10 ns
+       on pix_in_*, 3.53 ns on cand_*, 5.0 ns on h* and 3.1 ns on the
+       rest (the grade's locked limits).
+     - Sign-off's sdc and slack checks of the grade (runs grade_05 and
+       release_1_2).
+   * - S3
+     - The sizing script grows the die with 1% more synthesized area
+       to 3,954,347 um2, which fails the die goal and the frozen
+       outline.
+     - Medium
+     - The grade takes release 1.1's die and core from its routed DEF,
+       with the sizing script left out. Its starting utilization is
+       its own figure, 0.620.
+     - Sign-off's frozen outline, ports, pins and pin order against
+       release 1.1's DEF, and the die goal; make grade-check reports
+       the placed utilization (0.646).
+   * - S4
+     - The clock check counts the SRAM clock pins against the 0.5 ns
+       skew limit, so an early branch 0.5 ns ahead fails it.
+     - Medium
+     - The clock check judges the registers' insertion and skew, and
+       reports each SRAM clock pin's offset from the registers' mean
+       apart, against a stated window. Only the region map's pin is
+       taken early, by 0.40 ns, as far as its read needs.
+     - make grade-check-clocks (registers' skew 0.409 ns, region map
+       offset -0.404 ns in its window of -0.55 to -0.25 ns) and make
+       grade-check-clocks-negative (with the common tree's window the
+       region map's pin fails).
+   * - S5
+     - One set of mode tables in the shared include gives the grade
+       and release 1.1 the same constraint inputs: at 7.843 ns the
+       grade's sdc check fails, at 7.142 ns releases 1.0 and 1.1 fail
+       their timing.
+     - Medium
+     - Each configuration names its own modes; the grade's pass its
+       period and crossing bound as variables, and the constraints
+       keep the standard figures without them.
+     - The whole sign-off of all three configurations in make signoff
+       (run release_1_2), and make check-release and
+       check-release-1-1 (release 1.0 and 1.1 DEF and netlist
+       byte-identical).

@@ -380,3 +380,73 @@ report only the most extreme differences must use 254 instead, which
 keeps a hit for ``|diff8|`` of 2032 and more. No register tells the
 two releases apart, so a recipe must be written for the release that
 the chip carries.
+
+9. Speed grade 140 MHz
+======================
+
+The speed grade (release 1.2) is release 1.1's design laid out again at
+a 7.142 ns pixel clock, for the tool's faster scan option. It takes
+release 1.1's place in the chip's floorplan. Table 8 says which views
+belong to which grade; the chip is timed and verified with the views of
+the grade that it carries.
+
+.. list-table:: Table 8. Views by grade
+   :header-rows: 1
+
+   * - Grade and release
+     - Committed LEF and Liberty
+     - Built by
+   * - Standard grade, release 1.0
+     - views/
+     - make views
+   * - Standard grade, release 1.1
+     - views/care_mask/
+     - make eco-views
+   * - Speed grade 140 MHz, release 1.2
+     - views/grade_140/
+     - make grade-views (also GDS, netlist, SPEF and SDC)
+
+What stays equal. The grade's LEF equals release 1.1's in the block's
+size, pin names and their order, directions and uses, pin shapes and
+layers, the TopMetal1 supply straps and the obstructions (make
+grade-same-lef compares every line but the antenna statements). The
+die and core outline, macro places and pins were taken from release
+1.1's routed DEF, and sign-off holds ports, pins, pin order and outline
+to it.
+
+What changes. The pins' antenna figures follow the new routing: 223 of
+the 228 pins carry other figures than in release 1.1. The table
+"Antenna figures that changed from release 1.1 to the speed grade",
+which make grade-antenna-table writes from the two committed LEF files,
+lists each pin's statements before and after. The chip's antenna check
+at the top must read the grade's LEF. The Liberty views carry the
+grade's own arcs, timed with the grade's constraints (7.142 ns, the same
+absolute port budgets as the standard grade).
+
+Clocks. In the grade the region map's clock pin leaves the clk_pix tree
+0.40 ns ahead of the registers (memory plan, section 3), and the 65
+candidate output registers take their clock 0.13 ns after the
+registers' mean, where release 1.0's took theirs 0.18 ns before it (run
+route_08), so cand_* outputs leave later against the mean arrival and
+still meet their 3.53 ns budget. The port budgets still count
+from the mean clock arrival at the registers.
+
+Power. Table 9 gives the supply power of each grade in the bench's
+workload as sign-off computed it. The grid, straps and feed points are
+those of section 6 in both grades.
+
+.. list-table:: Table 9. Supply power by grade
+   :header-rows: 1
+
+   * - Grade
+     - Power
+     - Static IR drop (worst rail)
+     - Run
+   * - Standard grade, 127.5 MHz
+     - 63.9 mW
+     - 0.20%
+     - route_08
+   * - Speed grade, 140 MHz
+     - 65.8 mW
+     - 0.21%
+     - grade_05

@@ -108,3 +108,42 @@ reads and writes one entry in the same cycle.
 Read access at the slow corner is 5.2 ns for the segment and FIFO macros
 and 6.4 ns for the region map. These figures are read from the kit's
 Liberty views of the macros (slow, 1.08 V, 125 C), not measured.
+
+3. Clock offsets
+================
+
+The macro clock pins are design values of each layout, given as their
+offset from the mean late arrival at the registers of clk_pix (slow
+corner, placement estimates, make check-clocks and its grade-*
+counterpart). A negative offset reaches the macro ahead of the
+registers. Table 3 gives them by release.
+
+.. list-table:: Table 3. SRAM clock offsets (ns)
+   :header-rows: 1
+
+   * - Macro clock pins
+     - Releases 1.0 and 1.1 (run route_08)
+     - Speed grade 140 MHz (run grade_05)
+     - Stated window
+   * - Region map, A_CLK
+     - -0.052
+     - -0.404
+     - Standard grade: -0.25 to +0.25; speed grade: -0.55 to -0.25
+   * - Segments 1 to 8, A_CLK
+     - -0.044 to +0.010
+     - -0.056 to +0.006
+     - -0.25 to +0.25
+   * - FIFO halves, A_CLK and B_CLK
+     - -0.023 to -0.009
+     - -0.050 to -0.002
+     - -0.25 to +0.25
+
+In the speed grade the region map's clock pin leaves the tree through a
+buffer of its own, driven from the tree level whose arrival comes
+nearest to 0.40 ns ahead of the registers' mean, so that its read
+(6.74 ns at sign-off's slow corner with the late derate, run route_08)
+fits the 7.142 ns period (specification, section 11). The earlier
+clock adds as much to the hold margin at the macro's inputs and takes
+it from the registers that capture its read data, which keep positive
+hold at the fast corner at sign-off (run grade_05). The other macros
+stay on the common tree.

@@ -532,3 +532,68 @@ macro's VDD!, VDDARRAY! and VSS! stripes on Metal4. Nothing is drawn on
 TopMetal2, which belongs to the chip. The block's share of the static
 IR drop is 3% per rail, fed where the chip's TopMetal2 straps cross the
 block's pins as the integration notes state.
+
+11. Speed grade 140 MHz
+=======================
+
+The tool's faster scan option runs the pixel clock at 140 MHz. The
+speed grade (release 1.2) is release 1.1's design, with the same RTL,
+function, latency and throughput per cycle, laid out again at the
+shorter period inside release 1.1's outline, with its pins, macros and
+supply straps. Table 13 compares the two grades. The port budgets keep
+their absolute figures, because the neighbours' logic and wires do not
+shrink with the period.
+
+.. list-table:: Table 13. Speed grades
+   :header-rows: 1
+
+   * - Item
+     - Standard grade (releases 1.0, 1.1)
+     - Speed grade 140 MHz (release 1.2)
+   * - clk_pix period, setup uncertainty
+     - 7.843 ns (127.5 MHz), 0.235 ns
+     - 7.142 ns (140 MHz), 0.235 ns
+   * - clk_fab, scan shift
+     - 10 ns; 40 ns with 16 ns budgets
+     - unchanged
+   * - Throughput of one channel
+     - 510 Mpixel/s (4 pixels per cycle)
+     - 560 Mpixel/s (4 pixels per cycle)
+   * - Latency after the pixel four pitches ahead
+     - 15 cycles at every pitch (117.6 ns)
+     - 15 cycles at every pitch (107.1 ns)
+   * - pix_in_* budget, input and output
+     - 5.10 ns
+     - 5.10 ns
+   * - cand_* budget, input and output
+     - 3.53 ns
+     - 3.53 ns
+   * - h* budget (clk_fab)
+     - 5.0 ns
+     - 5.0 ns
+   * - run_* and other ports
+     - 3.1 ns
+     - 3.1 ns
+   * - Crossing bound
+     - 7.843 ns
+     - 7.142 ns
+   * - Power in the bench's workload (sign-off, typical corner)
+     - 63.9 mW (run route_08)
+     - 65.8 mW (run grade_05)
+   * - Outline
+     - 2504.64 x 1568.70 um, 62% start
+     - release 1.1's die and core; 62.0% start of its own
+
+The grade's constraints are the standard grade's files: the pixel
+period and the crossing bound are variables that the grade's sign-off
+modes and flow set to 7.142 ns.
+
+Three changes in the layout carry the shorter period. The region map's
+clock pin leaves the tree 0.40 ns ahead of the registers' mean arrival
+through a buffer of its own (the plan's early branch, memory plan,
+section 3), since its read alone takes 6.74 ns at the slow corner. The
+65 candidate output registers take their clock through one more buffer,
+0.13 ns after the registers' mean, within sign-off's window for port
+registers, so that cand_ready, which arrives 3.53 ns after the merger's
+clock, has more time. The routed layout's repair stage repairs setup to
+0.15 ns on its extracted wires before it repairs hold (section 10.1).
