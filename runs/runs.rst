@@ -215,3 +215,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,482,082 (65.7%)
      - grade_05.rst
+   * - release_1_2
+     - 76abc5c
+     - Speed grade, make signoff and release sign-off from a clean checkout (PASS)
+     - +0.075 (sign-off)
+     - 0.0
+     - +0.071 (sign-off)
+     - 22
+     - 0
+     - 1,482,082 (65.7%)
+     - release_1_2.rst

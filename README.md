@@ -9,7 +9,8 @@ sends the pixels whose difference reaches the region map's threshold as
 loads the pitch, the coefficients and the map. The block is one flat level
 on IHP SG13G2 with 11 SRAM macros of the new memory release: eight
 single-port 256x64 line segments, a single-port 512x32 region map and two
-two-port 256x32 FIFO halves.
+two-port 256x32 FIFO halves. A speed grade of the same design runs the
+pixel clock at 140 MHz in the same outline (release 1.2, below).
 
 ![Routed layout of run route_08](runs/route_08.png)
 
@@ -20,7 +21,8 @@ runs/route_08.rst shows the placement by unit and the congestion map.
 
 ## Status
 
-The design is signed off, as release 1.0 and as release 1.1 (below).
+The design is signed off, as release 1.0, as release 1.1 and as the
+speed grade 140 MHz, release 1.2 (below).
 For release 1.0, `make signoff` on a clean checkout of commit 72b04c5,
 with an empty build folder, rebuilt every stage to GDS, ran the
 project's own checks and then the whole `signoff run`, which ended with
@@ -79,6 +81,45 @@ commit 1142349 repeated, and the 1.0 figures from run route_08.
 | ECO size | set from the patch: added at most 191, removed 170, moved 0, nets routed again 516 | | 176, 153, 0, 471 |
 | Hand-off views | LEF, Liberty at both corners | views/ | views/care_mask/ (LEF equal to 1.0's) |
 
+### Speed grade 140 MHz (release 1.2)
+
+The speed grade runs the pixel clock at 140 MHz (7.142 ns), 560
+Mpixel/s a channel, for the tool's faster scan option. It is release
+1.1's design (the released RTL with eco/care_mask.patch applied to a
+copy) laid out again at the shorter period inside release 1.1's outline,
+with its pins, macros and supply straps, so that it drops into the
+chip's floorplan in place of release 1.1 (specification, section 11).
+It is a flow variant (grade/grade_140.mk, flow/config_140.mk) with its
+own sign-off configuration, signoff/compare_engine_140.toml, which
+includes the grade's locked limits and freezes ports, pins, pin order
+and outline against release 1.1's routed DEF. Three changes carry the
+shorter period: the region map's clock pin leaves the tree 0.40 ns
+early, the candidate output registers take their clock 0.13 ns late,
+and the routed layout's repair stage repairs setup on its extracted
+wires (runs grade_01 to grade_05). The table gives the grade beside
+release 1.1. The grade's figures come from run grade_05 (working build
+of commit 2c061c9, the layout of commit 910fa2f, whole sign-off PASS, runs/grade_05.rst), whose figures the clean-checkout run release_1_2 of commit
+76abc5c repeated,
+and release 1.1's from run eco_01 and route_08.
+
+| Target | Specification | Release 1.1 | Speed grade 140 MHz |
+|---|---|---|---|
+| Pixel clock, slow corner | 7.843 ns (1.1); 7.142 ns (grade) | setup slack +0.228 ns | setup slack +0.075 ns |
+| Hold, every mode and corner | 0 ns or better | +0.072 ns (shift, fast) | +0.071 ns (fast corner) |
+| Throughput | 4.0 pixels per cycle | 4.000 (510 Mpixel/s) | 4.000 (560 Mpixel/s) |
+| Latency after the pixel four pitches ahead | constant, at most 15 | 15 at 19 pitches, spread 0 | 15 for all 20,500 timed records at 19 pitches from 64 to 2040, spread 0 (runs/latency_by_pitch_140.rst) |
+| Port budgets | absolute: pix_in_* 5.10, cand_* 3.53, h* 5.0, others 3.1 ns | met | met (cand_ready worst class of run grade_03, met from grade_04) |
+| Cells | about 105,000 | 99,515 after the ECO | 96,056 placed before the tree (make grade-check); 83,455 synthesized |
+| Die, outline | at most 3,930,000 um2; release 1.1's outline | 3,929,029 um2 | 3,929,029 um2, outline, pins and order frozen to release 1.1 |
+| Starting utilization | the grade's own figure | 0.62 | 0.620 (0.646 as placed) |
+| Routing | clean | 0 router violations, 0 DRC, LVS and antennas clean | the same |
+| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix registers 1.78 to 2.08 ns (skew 0.30) | registers 1.72 to 2.12 ns (skew 0.41); region map pin -0.40 ns (stated window -0.55 to -0.25) |
+| Static IR drop | 3% per rail | 0.20% at 63.9 mW | 0.21% (2.53 mV) on VDD, 0.16% on VSS, at 65.8 mW |
+| Coverage | 90% of lines and branches | 99.42%, 99.31% | 99.42%, 99.31% |
+| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two survivors) |
+| Equivalence | layout netlist equal to its RTL | proved against the patched RTL | proved against the patched RTL (make grade-equiv) |
+| Hand-off views | LEF, Liberty at both corners | views/care_mask/ | views/grade_140/: LEF equal to release 1.1's but for the antenna figures of 223 of 228 pins (make grade-same-lef) |
+
 RTL freeze: the RTL is frozen as of commit 1ee2a0b; its files last
 changed in commit 1bfd0b8. A later RTL change must name the report,
 review finding or failing test that needs it.
@@ -107,14 +148,29 @@ the ECO's configuration then ended with SIGNOFF PASS, nothing open
 files in views/care_mask/, and make eco-views rebuilds them with the
 GDS, netlist, SPEF and SDC.
 
-## Open items
+Release 1.2, the speed grade 140 MHz, is commit 76abc5c. `make signoff`
+on a clean checkout of that commit, with an empty build folder and an
+empty HOME, rebuilt and signed off all three configurations (SIGNOFF
+PASS for compare_engine, compare_engine_care_mask and
+compare_engine_140, every own check passing, the release 1.0 and 1.1
+DEF and netlist unchanged, the grade's byte-identical to run
+grade_05's), and `signoff run signoff/compare_engine_140.toml
+--release` then ended with SIGNOFF PASS, nothing open
+(runs/release_1_2.rst). Its hand-off views are the LEF and Liberty
+files in views/grade_140/, and make grade-views rebuilds them with the
+GDS, netlist, SPEF and SDC. .ci/run passed on a clean clone of the same
+commit in 35.9 minutes.
 
 What is closed: the specification, reference model, RTL, testbench,
 constraints by mode, floorplan, scan, clock trees, routing, hold repair
 on the routed layout, GDS and the hand-off views, with sign-off passing
 on a clean rebuild; and the release 1.1 ECO (patch, cases, ECO stage,
 its configuration, views and records), signed off from a clean checkout
-with --release. signoff/pending lists no item.
+with --release; and the speed grade 140 MHz (flow variant, constraints
+by variable, configuration, clock changes, views and records), signed
+off from a clean checkout with --release. The open-items list,
+tb/pending (locked, with the rows that the project may narrow or drop),
+holds no item.
 
 What is open or not checked, each with its reason and the run that shows it:
 
@@ -171,6 +227,35 @@ Open for the release 1.1 ECO (runs/eco_01.rst):
   its scan and four-state simulations and its whole sign-off, which
   make signoff runs.
 
+Open for the speed grade 140 MHz (runs grade_01 to grade_05):
+
+- The grade's mutants give release 1.0's figures and the same two
+  survivors, and its rtl check rests 1,088 of 31,407 compare points of
+  the interpolator arithmetic on 20,000 random cycles, not on a proof
+  (grade_05, mutants and rtl).
+- The candidate output registers run on a clock 0.13 ns after the
+  registers' mean and the region map's clock pin 0.40 ns before it, on
+  purpose. Sign-off's clock and port-register checks pass; the chip's
+  top sees them only through the Liberty views, whose limits below
+  stand for the grade as well.
+- The plan's balanced tree for the synchronized pixel reset was not
+  built: the reset class kept +0.69 ns at sign-off without it
+  (grade_05), so its 39-cell path stays as repair left it.
+- The routed layout's setup repair works on the flow's nominal
+  extraction with a 0.15 ns margin for sign-off's maximum RC; it was
+  seen to close the last 0.035 ns once (grade_05), on this layout only.
+- The grade's flow keeps release 1.1's die, core, macros and pins from
+  release 1.1's routed DEF, so it needs release 1.0 and the ECO built
+  first; make does so.
+- CI runs the grade's flow to GDS, its early and routed sign-off runs
+  and its equivalence. It leaves out the grade's views and their
+  checks, its LEF compare, its clock check, its scan and four-state
+  runs, its mutants and coverage and its whole sign-off, which make
+  signoff runs.
+- The pins' antenna figures changed on 223 of 228 pins; the chip's
+  antenna check has not been run with the grade's LEF (integration
+  notes, section 9).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -181,8 +266,9 @@ Open for the release 1.1 ECO (runs/eco_01.rst):
 | tests/ | Bench cases (tests/cases/, generated by gen_cases.py), gate-level testbenches, the latency table script |
 | constraints/ | SDC by mode: func, shift, and the flow's own |
 | flow/ | Layout settings and hooks: floorplan, macros, regions, pins, grid, scan, hold repair, checks, views, pictures |
-| views/ | Committed hand-off LEF and Liberty views, generated by make views; views/care_mask/ holds release 1.1's, generated by make eco-views |
-| eco/ | The release 1.1 patch, its make include, the copy's design description and the release 1.0 hashes |
+| views/ | Committed hand-off LEF and Liberty views, generated by make views; views/care_mask/ holds release 1.1's, generated by make eco-views, and views/grade_140/ the speed grade's, generated by make grade-views |
+| eco/ | The release 1.1 patch, its make include, the copy's design description and the release 1.0 and 1.1 hashes |
+| grade/ | The speed grade's make include and the script that writes its design description |
 | tools/ | Tool-specific commands, synthesis script and versions (tools/README.rst) |
 | signoff/ | Sign-off configuration, locked limits and open items |
 | doc/ | Specification, interface, design review, memory plan, integration notes |
@@ -199,17 +285,20 @@ and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model test, sign-off of the RTL (lock, design, bench, mutants, coverage), the flow to GDS, the placed-design, slack and clock checks, the views and their check, the netlist check, the early sign-off run, the routed sign-off checks with the bench and goals, equivalence and both gate-level runs; then the release 1.0 hashes and the release 1.1 ECO (patched cases and model, bench, mutants and coverage, the negative bench, the ECO stage to GDS and its equivalence) |
+| `make ci` | The test command: model test, sign-off of the RTL (lock, design, bench, mutants, coverage), the flow to GDS, the placed-design, slack and clock checks, the views and their check, the netlist check, the early sign-off run, the routed sign-off checks with the bench and goals, equivalence and both gate-level runs; then the release 1.0 hashes, the release 1.1 ECO (patched cases and model, bench, mutants and coverage, the negative bench, the ECO stage to GDS and its equivalence) and its hashes, and the speed grade (flow to GDS, early and routed sign-off runs, equivalence, and the release 1.0 and 1.1 hashes again) |
 | `make final` | Synthesis, floorplan, placement, clock tree, routing with hold repair, and GDS, each stage saved under build/ |
 | `make check` | The placed design against the floorplan, cell count and scan targets |
 | `make check-clocks`, `make check-netlists` | Clock insertion and skew; the memory set of the netlists, GDS and views |
 | `make scan-sim`, `make x-sim`, `make equiv` | Scan shift through every chain, reset from X, equivalence with the RTL |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty and SDC per corner, netlist, SPEF at max and min RC), and their check against the routed block |
-| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off, for release 1.0 and then for the release 1.1 ECO |
+| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off, for release 1.0, the release 1.1 ECO and the speed grade |
 | `make eco` | Release 1.1: patched copy, its case and model checks, synthesis, the ECO stage on the released database, GDS and views |
 | `make eco-equiv`, `make eco-check-views`, `make eco-same-lef`, `make eco-scan-sim`, `make eco-x-sim`, `make eco-check-netlists`, `make eco-check-clocks` | The own checks on the ECO layout |
 | `make eco-bench-released`, `make check-release` | The patched bench must fail on the released RTL; the release 1.0 DEF and netlist must be unchanged |
 | `make eco-latency-table`, `make eco-picture` | Latency by pitch of the ECO's bench, and the picture of its changes |
+| `make grade-final`, `make grade-check`, `make grade-check-clocks`, `make grade-views`, `make grade-check-views`, `make grade-same-lef`, `make grade-check-netlists`, `make grade-scan-sim`, `make grade-x-sim`, `make grade-equiv` | The speed grade: synthesis at 7.142 ns to GDS in release 1.1's outline, and its own checks and views |
+| `make grade-same-lef-negative`, `make grade-check-clocks-negative`, `make check-release-1-1` | A moved pin must fail the LEF compare, the early region map pin must fail the common tree's window; the release 1.1 DEF and netlist must be unchanged |
+| `make grade-function`, `make grade-early`, `make grade-routed`, `make grade-latency-table`, `make grade-antenna-table` | Sign-off subsets of the grade, its latency by pitch and the table of its changed antenna figures |
 | `make timing-classes`, `make latency-table`, `make pictures-routed` | Records of a sign-off run: worst paths by class, latency by pitch, placement by unit and congestion |
 | `make power-sources` | Supply feed points of the sign-off configuration from the routed layout |
 
