@@ -500,6 +500,11 @@ clk_fab  slow     1.05 to 1.22          0.16        2.5, 0.5
 clk_fab  fast     0.50 to 0.60          0.09
 =======  =======  ====================  ==========  ==========
 
+make check-clocks now judges the registers alone and reports the SRAM
+clock pins apart (memory plan, section 3); over the registers of the
+same layout it gives clk_pix 1.78 to 2.08 ns (skew 0.30) at the slow
+corner.
+
 The macro clock pins hang on the common clk_pix tree like any register,
 with no branch of their own. In run route_08 they are reached 1.91 to
 2.01 ns after the clk_pix pin at the slow corner (sign-off parasitics,

@@ -40,7 +40,7 @@ another source.
 | Macros | 11 of the new release | 11, no withdrawn macro in either netlist, the GDS or the views | route_08, make check-netlists |
 | Die | 1.6:1, 62% start, within 7 mm2; locked outline at most 3,930,000 um2 | 2504.6 x 1568.7 um (1.597), 3,929,029 um2, 62% at the floorplan | route_08, goals |
 | Routing | Metal1 to TopMetal1, clean | 0 router violations, 0 DRC, LVS clean, antennas clean | route_08 |
-| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix 1.73 to 2.08 ns (skew 0.35), clk_fab 1.05 to 1.22 ns (skew 0.16) | route_08, make check-clocks |
+| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix 1.73 to 2.08 ns (skew 0.35), clk_fab 1.05 to 1.22 ns (skew 0.16), over every clock sink as the check then counted; over the registers alone, as make check-clocks now counts them, clk_pix 1.78 to 2.08 ns (skew 0.30) | route_08, make check-clocks |
 | Static IR drop | 3% per rail | 0.20% (2.44 mV) on VDD, 0.17% on VSS, at 63.9 mW | route_08 |
 | Scan | full scan, 16 chains | 9,426 scan flops in 16 chains, shift simulated through each | route_08, make scan-sim |
 | Coverage | 90% of lines and branches | 99.42%, 99.31% | route_08 |
