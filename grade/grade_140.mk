@@ -219,3 +219,10 @@ grade-check-release: $(GRADE_RESULTS)/6_final.odb
 
 # The sign-off run of make signoff reads the grade's design description
 signoff-grade: $(GRADE_DESIGN)
+
+# Release 1.2's routed DEF and netlist, as run grade_05 and the release
+# build gave them (grade/release_1_2.sha256, written from that build)
+check-release-1-2: $(GRADE_RESULTS)/6_final.odb
+	cd $(GRADE_RESULTS) && sha256sum --strict -c $(DESIGN_HOME)/grade/release_1_2.sha256
+
+.PHONY: check-release-1-2
