@@ -39,10 +39,12 @@ final:     $(RESULTS)/6_final.odb
 # A stage is redone when the content of its inputs changes. Each hash
 # file is rewritten only then, so its date tells make just that. The
 # stage before is brought up to date first, and its date is not read.
+# The new hash is written under the shell's process number, so that
+# makes running side by side (make ci's lanes) never share a file.
 define content_hash
 	@mkdir -p $(HASHES)
-	@{ echo "$(2)"; for file in $(1); do sha256sum < $$file; done; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo "$(2)"; for file in $(1); do sha256sum < $$file; done; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 SYNTH_INPUTS = design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
@@ -340,20 +342,42 @@ routed: $(RESULTS)/6_final.odb
 # Feed points of the sign-off configuration, rewritten from the routed
 # layout's TopMetal1 straps
 power-sources: $(RESULTS)/6_final.odb
-	python3 flow/power_sources.py $(RESULTS)/6_final.def signoff/compare_engine_common.toml
+	python3 flow/power_sources.py $(RESULTS)/6_final.def signoff/compare_engine_power.toml
 
-# Release 1.0, then the ECO of release 1.1 (eco/eco.mk) through
-# detailed routing with its equivalence, then the speed grade
-# (grade/grade_140.mk) to GDS with its early and routed sign-off runs
-# and its equivalence
-ci: model-test function final check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim \
-    check-release eco-cases eco-model-test eco-function eco-bench-released eco-layout eco-equiv eco-check-release \
-    check-release-1-1 grade-final grade-early grade-routed grade-equiv grade-check-release
+# Continuous integration. Release 1.0's layout and the ECO of release
+# 1.1 (eco/eco.mk) come first, since the later layouts read release
+# 1.1's routed DEF. Three lanes then run side by side, each a make of
+# its own, with the layouts at their pinned NUM_CORES and each sign-off
+# run at CI_SIGNOFF_CORES: the function levels of releases 1.0 and 1.1;
+# release 1.0's placed and routed checks, the ECO's equivalence and the
+# speed grade (grade/grade_140.mk) to GDS with its early and routed
+# sign-off runs and its equivalence; and the compact derivative
+# (compact/compact.mk) the same way. The release hashes of 1.0, 1.1 and
+# 1.2 are checked last.
+CI_SIGNOFF_CORES = 5
+CI_LANE = $(MAKE) -j1 --no-print-directory SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+
+ci:
+	$(CI_LANE) model-test final eco-cases eco-model-test eco-layout
+	$(MAKE) --no-print-directory -j3 ci-lane-function ci-lane-release ci-lane-compact
+	$(CI_LANE) check-release check-release-1-1 check-release-1-2
+
+ci-lane-function:
+	$(CI_LANE) function eco-function eco-bench-released
+
+ci-lane-release:
+	$(CI_LANE) check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim \
+	  eco-equiv grade-final grade-early grade-routed grade-equiv
+
+ci-lane-compact:
+	$(CI_LANE) compact-final compact-check compact-early compact-routed compact-equiv
+
+.PHONY: ci-lane-function ci-lane-release ci-lane-compact
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
-# the project's own checks, for release 1.0, the ECO of 1.1 and the
-# speed grade
-signoff: signoff-release signoff-eco signoff-grade
+# the project's own checks, for release 1.0, the ECO of 1.1, the speed
+# grade and the compact derivative
+signoff: signoff-release signoff-eco signoff-grade signoff-compact
 
 signoff-release: final check check-clocks views check-views check-netlists scan-sim x-sim equiv check-release
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
@@ -374,9 +398,10 @@ LATENCY_TABLE ?= runs/latency_by_pitch.rst
 latency-table:
 	python3 tests/latency_table.py $(SIGNOFF_OUT) -o $(LATENCY_TABLE)
 
-.PHONY: model-test function early routed power-sources views ci signoff signoff-release signoff-eco signoff-grade check-slack latency-table
+.PHONY: model-test function early routed power-sources views ci signoff signoff-release signoff-eco signoff-grade signoff-compact check-slack latency-table
 
 include tools/gates.mk
 include tools/equiv.mk
 include eco/eco.mk
 include grade/grade_140.mk
+include compact/compact.mk

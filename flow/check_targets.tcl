@@ -72,10 +72,24 @@ check utilization {
   set aspect [expr {$die_x1 / $die_y1}]
   set die_mm2 [expr {$die_x1 * $die_y1 / 1e6}]
   set floor $::env(CE_UTILIZATION)
-  result utilization [expr {$utilization >= $floor - 0.005 && $utilization <= $floor + 0.10}] \
-    [format "%.3f of the core (floorplan %.2f, repair adds at most 0.10)" $utilization $floor]
-  result die [expr {abs($aspect - $::env(CE_ASPECT)) < 0.01 && $die_mm2 <= $::env(CE_MAX_DIE_AREA) / 1e6}] \
-    [format "%.1f x %.1f um, aspect %.3f, %.3f mm2" $die_x1 $die_y1 $aspect $die_mm2]
+  # A layout may state its own ceiling for the placed utilization and
+  # bounds for the die's width and height; without them repair adds at
+  # most 0.10 and the die is bounded by its area alone
+  if {[info exists ::env(CE_MAX_PLACED_UTILIZATION)]} {
+    set ceiling $::env(CE_MAX_PLACED_UTILIZATION)
+    result utilization [expr {$utilization >= $floor - 0.005 && $utilization <= $ceiling}] \
+      [format "%.3f of the core (floorplan %.2f, stated ceiling %.2f)" $utilization $floor $ceiling]
+  } else {
+    result utilization [expr {$utilization >= $floor - 0.005 && $utilization <= $floor + 0.10}] \
+      [format "%.3f of the core (floorplan %.2f, repair adds at most 0.10)" $utilization $floor]
+  }
+  set max_width  [expr {[info exists ::env(CE_MAX_DIE_WIDTH)] ? $::env(CE_MAX_DIE_WIDTH) : 1e9}]
+  set max_height [expr {[info exists ::env(CE_MAX_DIE_HEIGHT)] ? $::env(CE_MAX_DIE_HEIGHT) : 1e9}]
+  result die [expr {abs($aspect - $::env(CE_ASPECT)) < 0.01 && $die_mm2 <= $::env(CE_MAX_DIE_AREA) / 1e6 \
+                    && $die_x1 <= $max_width + 0.001 && $die_y1 <= $max_height + 0.001}] \
+    [format "%.1f x %.1f um, aspect %.3f (stated %.3f), %.3f mm2 (at most %.3f)%s" $die_x1 $die_y1 $aspect $::env(CE_ASPECT) \
+       $die_mm2 [expr {$::env(CE_MAX_DIE_AREA) / 1e6}] \
+       [expr {$max_width < 1e9 ? [format ", at most %.2f x %.2f um" $max_width $max_height] : ""}]]
 }
 
 # About 105,000 standard cells as placed, read as within 10%

@@ -76,6 +76,16 @@ set pin_halo  $::env(CE_PIN_HALO)
 set side_halo $::env(CE_SIDE_HALO)
 set density   $::env(PLACE_DENSITY)
 set row       3.78
+
+# The bands and regions are sized at the placer's density unless a
+# layout states a density of its own for them (CE_BAND_DENSITY). With
+# CE_TAP4_BESIDE = 1, the pixel under test's logic stands east of the
+# west pair instead of over it, which takes its band out of the west
+# column (the compact derivative's floorplan).
+if {[info exists ::env(CE_BAND_DENSITY)]} {
+  set density $::env(CE_BAND_DENSITY)
+}
+set tap4_beside [expr {[info exists ::env(CE_TAP4_BESIDE)] && $::env(CE_TAP4_BESIDE)}]
 set site      0.48
 
 # Three segments stand in a row along the north edge and three along
@@ -111,7 +121,11 @@ set lower_height [expr {[dict get $area lower] * $other_share / ($density * $low
 set upper_height [expr {[dict get $area upper] * $other_share / ($density * $segment_width)}]
 set pair_y [expr {$core_y0 + ceil(($south_band_y1 + $lower_height + $pin_halo - $core_y0) / $row) * $row}]
 set pair_y1 [expr {$pair_y + 2.0 * $segment_height}]
-if {$pair_y1 + $pin_halo + $upper_height > $north_band_y0} {
+if {$tap4_beside} {
+  if {$pair_y1 + $pin_halo > $north_band_y0} {
+    utl::error FLW 911 "the west pair ([format %.1f [expr {$pair_y1 + $pin_halo}]] um with its pin halo) runs into the north band ([format %.1f $north_band_y0] um)"
+  }
+} elseif {$pair_y1 + $pin_halo + $upper_height > $north_band_y0} {
   utl::error FLW 911 "the west pair and its logic ([format %.1f [expr {$pair_y1 + $pin_halo + $upper_height}]] um) run into the north band ([format %.1f $north_band_y0] um)"
 }
 
@@ -119,8 +133,14 @@ if {$pair_y1 + $pin_halo + $upper_height > $north_band_y0} {
 # that ends at the cand_* pins. The region map stands east of the west
 # pair under the north band, with its pins down towards the compare
 # stage, which also takes the pixel under test from over the pair.
-set fifo_gap  [expr {2.0 * $pin_halo + 80.0}]
-set fifo_x    [expr {$core_x0 + floor(($core_x1 - $fifo_width - $core_x0) / $site) * $site}]
+# A layout may widen the room between the pins' halos in that channel
+# (CE_FIFO_CHANNEL, um; 80 without it)
+set fifo_room [expr {[info exists ::env(CE_FIFO_CHANNEL)] ? $::env(CE_FIFO_CHANNEL) : 80.0}]
+set fifo_gap  [expr {2.0 * $pin_halo + $fifo_room}]
+# A layout may hold the pair off the east core edge (CE_FIFO_EDGE_GAP,
+# um) to leave a routing channel along that edge
+set fifo_edge_gap [expr {[info exists ::env(CE_FIFO_EDGE_GAP)] ? $::env(CE_FIFO_EDGE_GAP) : 0.0}]
+set fifo_x    [expr {$core_x0 + floor(($core_x1 - $fifo_edge_gap - $fifo_width - $core_x0) / $site) * $site}]
 set stack     [expr {2.0 * $fifo_height + $fifo_gap}]
 set middle_y0 [expr {$south_band_y1 + $side_halo}]
 set middle_y1 [expr {$north_band_y0 - $side_halo}]
@@ -132,11 +152,31 @@ set fifo_low_y [expr {$core_y0 + ceil(($fifo_y + $fifo_height + $fifo_gap - $cor
 set map_x      [snap [expr {$core_x0 + $segment_width + $channel}] $site]
 set map_y      [expr {$core_y0 + floor(($middle_y1 - $map_height - $core_y0) / $row) * $row}]
 
+# Beside the pair, the pixel under test's logic takes a box east of
+# the pair from the line of the region map's pin halo up to the north
+# band, and the region map stands a channel east of that box, still
+# under the band; the sorters take the room under that line.
+if {$tap4_beside} {
+  set upper_x0 [expr {$core_x0 + $segment_width + $side_halo}]
+  set upper_y0 [expr {$map_y - $pin_halo}]
+  set upper_height [expr {$north_band_y0 - $upper_y0}]
+  set upper_width [expr {[dict get $area upper] * $other_share / ($density * $upper_height)}]
+  set map_x [snap [expr {$upper_x0 + $upper_width + $channel}] $site]
+  if {$map_x + $map_width + $channel > $fifo_x} {
+    utl::error FLW 916 "the region map east of the pixel under test's logic ([format %.1f [expr {$map_x + $map_width}]] um) runs into the FIFO pair ([format %.1f $fifo_x] um)"
+  }
+}
+
 puts "Bands"
 puts [format "  %-14s %12s %10s" band "cells um2" "height um"]
 puts [format "  %-14s %12.0f %10.1f" north [expr {[dict get $area north] * $other_share}] $north_height]
 puts [format "  %-14s %12.0f %10.1f" "under the pair" [expr {[dict get $area lower] * $other_share}] $lower_height]
-puts [format "  %-14s %12.0f %10.1f" "over the pair" [expr {[dict get $area upper] * $other_share}] $upper_height]
+if {$tap4_beside} {
+  puts [format "  %-14s %12.0f %10.1f  (%.1f um wide, east of the pair)" "beside the pair" \
+    [expr {[dict get $area upper] * $other_share}] $upper_height $upper_width]
+} else {
+  puts [format "  %-14s %12.0f %10.1f" "over the pair" [expr {[dict get $area upper] * $other_share}] $upper_height]
+}
 puts [format "  %-14s %12.0f %10.1f" south [expr {[dict get $area south] * $other_share}] $south_height]
 puts [format "  %-14s %12.0f" sorters [expr {[dict get $area sorter] * $other_share}]]
 puts [format "  %-14s %12.0f" "back end" [dict get $area back]]
@@ -149,6 +189,12 @@ set ::floorplan_bands [dict create \
   south_y0 [expr {$south_y + $segment_height + $pin_halo}] south_y1 $south_band_y1 \
   lower_width $lower_width lower_height $lower_height upper_height $upper_height \
   middle_y0 $middle_y0 middle_y1 $middle_y1 other_share $other_share]
+if {$tap4_beside} {
+  # The region reaches west over the pair too, where segment 4's read
+  # data registers and the gates at its pins stand between its pin halo
+  # and the north band
+  dict set ::floorplan_bands upper_box [list $core_x0 $upper_y0 [expr {$upper_x0 + $upper_width}] $north_band_y0]
+}
 
 # ====================================================================
 # Places

@@ -28,6 +28,9 @@ set bands     $::floorplan_bands
 set pin_halo  $::env(CE_PIN_HALO)
 set side_halo $::env(CE_SIDE_HALO)
 set density   $::env(PLACE_DENSITY)
+if {[info exists ::env(CE_BAND_DENSITY)]} {
+  set density $::env(CE_BAND_DENSITY)
+}
 set area      [unit_areas $block]
 set share     [dict get $bands other_share]
 
@@ -38,9 +41,14 @@ foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_1P_256x64_* $master]} {
     dict set segments [unit_tap [unit_of_name [$inst getName]]] $inst
   } elseif {[string match RM_IHPSG13_1P_512x32_* $master]} {
-    set map_x1 [lindex [box_of $inst] 2]
+    lassign [box_of $inst] - map_y0 map_x1
   } elseif {[string match RM_IHPSG13_2P_256x32_* $master]} {
     set fifo_x0 [expr {min($fifo_x0, [lindex [box_of $inst] 0])}]
+    if {[$inst getOrient] eq "MX"} {
+      set channel_y0 [lindex [box_of $inst] 3]
+    } else {
+      set channel_y1 [lindex [box_of $inst] 1]
+    }
   }
 }
 
@@ -89,6 +97,12 @@ dict set regions tap5 [list $core_x0 [expr {$lower_y1 - [dict get $bands lower_h
 set upper_y0 [expr {$pair_y1 + $pin_halo}]
 dict set regions tap4 [list $core_x0 $upper_y0 $pair_x1 [expr {$upper_y0 + [dict get $bands upper_height]}]]
 
+# Beside the pair (macros.tcl, CE_TAP4_BESIDE), the pixel under test's
+# logic takes the box that the macro step left east of segment 4
+if {[dict exists $bands upper_box]} {
+  dict set regions tap4 [dict get $bands upper_box]
+}
+
 # ====================================================================
 # Sorter region
 # ====================================================================
@@ -100,6 +114,18 @@ set y1 [dict get $bands middle_y1]
 set width [expr {[dict get $area sorter] * $share / ($density * ($y1 - $y0))}]
 set west [expr {max($map_x1, $core_x0 + [dict get $bands lower_width]) + $side_halo}]
 set east [expr {$fifo_x0 - $side_halo}]
+
+# With the pixel under test's logic beside the pair, the region map
+# stands further east, and the sorters take the room under it: from
+# the south band to the map's pin halo, east of tap 5's logic.
+if {[dict exists $bands upper_box]} {
+  set y1 [expr {$map_y0 - $pin_halo}]
+  set width [expr {[dict get $area sorter] * $share / ($density * ($y1 - $y0))}]
+  set west [expr {$core_x0 + [dict get $bands lower_width] + $side_halo}]
+  if {$width > $east - $west} {
+    utl::error FLW 924 "the sorters need [format %.1f $width] um under the region map, [format %.1f [expr {$east - $west}]] um are free"
+  }
+}
 set x0 [expr {($west + $east - $width) / 2.0}]
 dict set regions sorters [list $x0 $y0 [expr {$x0 + $width}] $y1]
 
@@ -135,6 +161,44 @@ foreach iterm [[[$status_first findITerm D] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
     lappend reset_members [$iterm getInst]
   }
+}
+
+# ====================================================================
+# Candidate FIFO region
+# ====================================================================
+
+# A layout may keep some of the candidate FIFO's cells, named by the
+# patterns in CE_FIFO_REGION_CELLS, at the east end of the channel that
+# the FIFO pair's pins face, where the cand_* pins end: a box between
+# the pins' halos, against the east core edge, sized for its cells at
+# the band density. Without it, the placer may draw them along the east
+# edge away from the channel. A region is closed to other cells, so it
+# takes no more room than its cells need.
+set fifo_members {}
+if {[info exists ::env(CE_FIFO_REGION_CELLS)] && [llength $::env(CE_FIFO_REGION_CELLS)] > 0} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $::env(CE_FIFO_REGION_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend fifo_members $inst
+        break
+      }
+    }
+  }
+  if {[llength $fifo_members] == 0} {
+    utl::error FLW 925 "no cell matches CE_FIFO_REGION_CELLS"
+  }
+  set fifo_area 0.0
+  foreach inst $fifo_members {
+    set master [$inst getMaster]
+    set fifo_area [expr {$fifo_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set fifo_y0 [expr {$channel_y0 + $pin_halo}]
+  set fifo_y1 [expr {$channel_y1 - $pin_halo}]
+  set fifo_x1 [um [$core xMax]]
+  dict set regions fifo [list [expr {$fifo_x1 - $fifo_area / ($density * ($fifo_y1 - $fifo_y0))}] $fifo_y0 $fifo_x1 $fifo_y1]
 }
 
 # Regions must neither overlap nor leave the core
@@ -175,6 +239,9 @@ foreach inst [$block getInsts] {
   }
 }
 dict set members resets $reset_members
+if {[dict exists $regions fifo]} {
+  dict set members fifo $fifo_members
+}
 
 # The regions steer global placement alone. They are recorded for the
 # placement check and released after global placement, so that repair

@@ -52,7 +52,13 @@ if {[dict size $assigned] != $total} {
 
 # A serpentine over strips of 20 um keeps each chain in one patch of the
 # die and its links short.
+# A layout may set another strip height for the fabric's chains
+# (CE_SCAN_FAB_STRIP, um), whose flops stand further apart.
 set strip [expr {20.0 * $dbu}]
+set fab_strip $strip
+if {[info exists ::env(CE_SCAN_FAB_STRIP)]} {
+  set fab_strip [expr {$::env(CE_SCAN_FAB_STRIP) * $dbu}]
+}
 proc serpentine_key {inst strip} {
   lassign [$inst getLocation] x y
   set row [expr {int($y / $strip)}]
@@ -76,8 +82,9 @@ puts "Scan chains"
 puts [format "  %-6s %-8s %6s  %s" chain clock flops "last flop"]
 foreach {clock first count} $domains {
   set keyed {}
+  set clock_strip [expr {$clock eq "clk_fab" ? $fab_strip : $strip}]
   foreach inst [dict get $flops $clock] {
-    lappend keyed [list {*}[serpentine_key $inst $strip] $inst]
+    lappend keyed [list {*}[serpentine_key $inst $clock_strip] $inst]
   }
   set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 
