@@ -82,10 +82,13 @@ export CE_PLACED_CELLS = 95000
 export PLACE_DENSITY = 0.70
 
 # The fabric's 825 scan flops spread over about 1,500 x 500 um of the
-# middle, and in strips of 20 um their two chains' links averaged 42 and
-# 38 um (first placement). In strips of 40 um a strip holds twice the
-# flops at the cost of a longer step across it.
-export CE_SCAN_FAB_STRIP = 40
+# middle. In strips of 20 um their two chains' links averaged 42 and
+# 38 um (run compact_01), over the 40 um target; in strips of 40 um,
+# 36 and 29 um in run compact_03 but 42 and 31 um once the FIFO pair
+# moved (run compact_08). Ordered by the same serpentine over that
+# run's placed flops, strips of 80 um gave 32 and 32 um, the most even
+# of 20 to 100 um, and are taken.
+export CE_SCAN_FAB_STRIP = 80
 
 # Release 1.1's pins, fitted to the derivative's edges
 export CE_RELEASE_DEF ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/care_mask/6_final.def
