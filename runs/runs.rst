@@ -225,3 +225,93 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,482,082 (65.7%)
      - release_1_2.rst
+   * - compact_01
+     - working build before 2260a8d
+     - Placement; placed-design check failed (regions, chains)
+     - +0.251 (flow, placed)
+     - 0.0
+     - n/a
+     - 57 (on the placement)
+     - n/a
+     - n/a
+     - compact_runs.rst
+   * - compact_02
+     - working build before 2260a8d
+     - Placement; checks pass
+     - +0.533 (flow, placed)
+     - 0.0
+     - n/a
+     - 154 (on the placement)
+     - n/a
+     - n/a
+     - compact_runs.rst
+   * - compact_03
+     - working build before 2260a8d
+     - Global route
+     - +0.425 (flow, global route)
+     - 0.0
+     - n/a
+     - 53
+     - n/a
+     - n/a
+     - compact_runs.rst
+   * - compact_04
+     - working build before 2260a8d
+     - Global route, failed (GRT-0116)
+     - n/a
+     - n/a
+     - n/a
+     - 3,893
+     - n/a
+     - n/a
+     - compact_runs.rst
+   * - compact_05
+     - working build before 2260a8d
+     - Global route
+     - n/a
+     - n/a
+     - n/a
+     - 75 (96 flush)
+     - n/a
+     - n/a
+     - compact_runs.rst
+   * - compact_06
+     - working build before 2260a8d
+     - Global route
+     - +0.291 (flow, global route)
+     - 0.0
+     - n/a
+     - 33 (52 without region)
+     - n/a
+     - n/a
+     - compact_runs.rst
+   * - compact_07
+     - working build before 2260a8d
+     - Global route
+     - n/a
+     - n/a
+     - n/a
+     - 6 (33 at 60 um)
+     - n/a
+     - n/a
+     - compact_runs.rst
+   * - compact_08
+     - working build of 2260a8d
+     - GDS, routed sign-off subset PASS; chains check failed
+     - +0.268 (sign-off)
+     - 0.0
+     - +0.030 (sign-off)
+     - 6
+     - 0 (router)
+     - 1,475,100 (sign-off)
+     - compact_runs.rst
+   * - compact_09
+     - working build of 8bef95f
+     - GDS, every placed-design item passes
+     - +0.395 (flow)
+     - 0.0
+     - +0.084 (flow)
+     - 6
+     - 0 (router)
+     - see compact_runs.rst
+     - compact_runs.rst
