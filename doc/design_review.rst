@@ -412,3 +412,64 @@ covers it.
        (run release_1_2), and make check-release and
        check-release-1-1 (release 1.0 and 1.1 DEF and netlist
        byte-identical).
+
+8. Compact derivative
+=====================
+
+The compact derivative lays release 1.1's design out again at the
+standard grade in an outline of at most 3,536,000 um2 (release 1.3).
+Its plan was reviewed once, against the requirements, the plan and the
+released project, before the work. Table 8 gives the findings, each
+with the check or run that covers it.
+
+.. list-table:: Table 8. Findings on the compact derivative's plan
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - At the first draft's 3,450,000 um2 (2504.64 x 1377 um) the
+       floorplan script's west column missed by about 135 um and the
+       FIFO stack by about 3 um; width cannot help.
+     - High
+     - Goal at 3,536,000 um2 and the floorplan designed again before
+       the first placement: 2504.64 x 1409.94 um (3,531,392 um2), the
+       pixel under test's logic beside the west pair instead of over
+       it, the region map east of it and the sorters under the map's
+       pin line (flow/config_compact.mk).
+     - Runs compact_01 to compact_09 (runs/compact_runs.rst): band
+       report and region densities of each floorplan, global route
+       overflow by layer, picture by unit and congestion picture of
+       the routed layout.
+   * - D2
+     - The area table counted 90,000 um2 of keep-outs where the
+       script draws about 364,000, so release 1.0's density was 61%
+       and the first draft's outline needed 76%.
+     - High
+     - The corrected table; the bands are sized at 0.70 and the
+       placer works at 0.70.
+     - The placement and global route runs with band densities and
+       overflow by layer (runs/compact_runs.rst).
+   * - D3
+     - The placed-design check requires 1.6:1 within 0.01 and placed
+       utilization at most 0.72; the derivative fails both by design.
+     - Medium
+     - The check takes the stated aspect ratio (1.776), width and
+       height bounds, starting utilization (0.69) and placed
+       utilization ceiling (0.78) from the derivative's settings.
+     - make compact-check, and make compact-check-negative (a stated
+       1.6:1 fails the die item).
+   * - D4
+     - Sharing away 9,500 of 10,700 tie cells needs a fanout of 8.9,
+       over sign-off's limit of 8.
+     - Low
+     - Fanout at most 8. The placed release 1.0 layout holds 3,519
+       tie cells (1,935 tie-high, 1,584 tie-low), not 10,700: sharing
+       them could save at most about 3,080 cells and 22,000 um2, about
+       1% of the room, so the derivative does not share them.
+     - The tie-cell count in runs/compact_runs.rst (run compact_01);
+       sign-off's electrical check on the derivative.

@@ -147,3 +147,48 @@ clock adds as much to the hold margin at the macro's inputs and takes
 it from the registers that capture its read data, which keep positive
 hold at the fast corner at sign-off (run grade_05). The other macros
 stay on the common tree.
+
+4. Compact derivative
+=====================
+
+The compact derivative (release 1.3) holds the same 11 macros with the
+same masters and contents in a floorplan of its own (flow/macros.tcl
+with the derivative's settings). Table 4 gives each macro's lower left
+corner and orientation as the derivative's floorplan placed them (run
+compact_09). R0 faces the pins down, MX up.
+
+.. list-table:: Table 4. Macro places of the compact derivative (um)
+   :header-rows: 1
+
+   * - Macro
+     - x, y
+     - Orientation
+   * - Segments 1, 2, 3 (north row)
+     - 15.78, 802.98 and 1590.18; y 1273.86
+     - R0
+   * - Segments 6, 7, 8 (south row)
+     - 15.78, 802.98 and 1590.18; y 15.12
+     - MX
+   * - Segment 5 (west pair, lower)
+     - 15.78, 646.38
+     - R0
+   * - Segment 4 (west pair, upper)
+     - 15.78, 765.16
+     - MX
+   * - Region map
+     - 1144.26, 729.54
+     - R0
+   * - FIFO, high half
+     - 1706.48, 438.48
+     - MX
+   * - FIFO, low half
+     - 1706.48, 778.68
+     - R0
+
+The rows and the west pair stand as in releases 1.0 and 1.1, lower. The
+region map stands east of the pixel under test's logic instead of
+beside the pair, and the FIFO pair stands 80 um off the east core edge
+with 120 um between its pins' halos. Every SRAM clock pin is on the
+common tree, within -0.056 to +0.023 ns of the registers' mean late
+arrival (make compact-check-clocks on run compact_09; stated window
+-0.25 to +0.25 ns).

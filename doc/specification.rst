@@ -602,3 +602,43 @@ section 3), since its read alone takes 6.74 ns at the slow corner. The
 registers, so that cand_ready, which arrives 3.53 ns after the merger's
 clock, has more time. The routed layout's repair stage repairs setup to
 0.15 ns on its extracted wires before it repairs hold (section 10.1).
+
+12. Compact derivative
+======================
+
+The chip carries eight channels, so every square millimetre of one
+channel counts eight times. The compact derivative (release 1.3) is
+release 1.1's design, with the same RTL, bench, function, clocks, modes
+and port budgets, laid out again at the standard grade in an outline of
+at most 3,536,000 um2, 90% of release 1.1's die. Table 14 gives it
+beside release 1.1.
+
+.. list-table:: Table 14. Builds of the standard grade
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Compact derivative (release 1.3)
+   * - Die
+     - 2504.64 x 1568.70 um, 3,929,029 um2
+     - 2504.64 x 1409.94 um, 3,531,392 um2 (389,637 um2 less)
+   * - Core, starting utilization
+     - 2473.92 x 1538.46 um, 0.62
+     - 2473.92 x 1379.70 um, 0.690
+   * - Aspect ratio (width to height)
+     - 1.597
+     - 1.776
+   * - Pins
+     - pix_in_* west, cand_* east, the rest south
+     - release 1.1's names, sides and order per side; west and east
+       places fitted to the new spans, south places kept
+   * - Macros
+     - release 1.0's floorplan
+     - the derivative's (memory plan, section 4)
+   * - Supply straps
+     - TopMetal1 at the chip's TopMetal2 pitch
+     - the same
+
+The derivative's flow, settings and checks are its own
+(compact/compact.mk, flow/config_compact.mk); run records are in
+runs/compact_runs.rst.
