@@ -450,3 +450,39 @@ those of section 6 in both grades.
      - 65.8 mW
      - 0.21%
      - grade_05
+
+10. Compact derivative
+======================
+
+The compact derivative (release 1.3 when released) is release 1.1's
+design in a smaller outline. It takes release 1.1's place on the chip:
+its die, 2504.64 x 1409.94 um (3,531,392 um2), is as wide as release
+1.1's and 158.76 um lower, so it fits inside release 1.1's outline.
+
+.. list-table:: Table 10. Views of the compact derivative
+   :header-rows: 1
+
+   * - Release
+     - Committed LEF and Liberty
+     - Built by
+   * - Compact derivative
+     - views/compact/
+     - make compact-views (also GDS, netlist, SPEF and SDC)
+
+Pins. The derivative keeps release 1.1's pin names, directions,
+layers, shapes, sides and order on each side; sign-off freezes ports
+and pin order against release 1.1's routed DEF. The south pins keep
+their places. The 34 west pins (pix_in_*) stand between y = 883.94 and
+1273.86 um (release 1.1: 917.96 to 1432.62 um, gaps wider than two
+tracks scaled by 0.752), and the 66 east pins (cand_*) between y =
+575.45 and 778.68 um, in the channel of the FIFO pair (gaps scaled by
+1.355). The chip's wiring to the west and east pins must follow the
+derivative's LEF, not release 1.1's.
+
+Supply. The grid is release 1.1's: TopMetal1 straps, fed by the chip's
+TopMetal2 straps at the pitch of section 6, with the same strap pitch
+and offsets; the derivative's feed points (297 on VDD, 330 on VSS) are
+in its sign-off configuration. In the bench's workload sign-off gave
+62.4 mW at the typical corner and a static drop of 0.30% (3.6 mV) on
+VDD and 0.25% on VSS (run compact_09), against 63.9 mW and 0.20% for
+release 1.0 (run route_08).

@@ -210,3 +210,35 @@ pictures-routed with PICTURE_RUN=compact_09):
 
 The candidate packer and FIFO logic fill the strip east of the north
 row and part of the 80 um channel along the east edge.
+
+5. Sign-off of compact_09
+=========================
+
+The whole sign-off run on compact_09's layout (working build of commit
+8bef95f, signoff run signoff/compare_engine_compact.toml -j 4) passed
+31 checks and failed record alone, since runs/signoff.csv had no row
+for the derivative; levels and faults did not apply. A run with
+--record followed (section 6). Excerpts of its figures:
+
+.. code-block:: text
+
+   setup_slack_ns=0.3862 (u_region_map.u_ram.u_macro/A_DOUT[1] to u_region_map.read_data[1])
+   hold_slack_ns=0.057889 (fast corner, func and shift)
+   power_mw=62.433 (typical corner, the bench's workload)
+   ir_drop_pct=0.2996 (3.6 mV, VDD); 0.2475 % (2.97 mV, VSS)
+   die_area_um2=3531392 die_width_um=2504.64 die_height_um=1409.94
+   placed_cells=98493 cell_area_um2=1476865 utilisation_pct=73.08
+   router_violations=0 drc_violations=0 (extra rules and density not run)
+   mutants 28 of 30 (93.3%), control 20 of 20; lines 99.42%, branches 99.31%
+   bench: 4 pixels per cycle, latency 15 cycles, spread 0
+   clock_skew_ns=0.2506 port_skew_ns=0.1413 clock_slew_ps=70.4
+
+The project's own checks on the same layout: make compact-check (every
+item passes), make compact-check-negative (a stated 1.6:1 fails the die
+item), make compact-check-clocks, make compact-check-views (VIEWS
+PASS), make compact-check-netlists (the memory set in both netlists,
+the GDS and the views), make compact-scan-sim (all 16 chains shift),
+make compact-x-sim and make compact-equiv (proved against the patched
+RTL, scan_en held at 0). make check-release, check-release-1-1 and
+check-release-1-2 found releases 1.0, 1.1 and 1.2 byte-identical after
+the derivative's changes to the shared scripts.

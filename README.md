@@ -10,7 +10,9 @@ loads the pitch, the coefficients and the map. The block is one flat level
 on IHP SG13G2 with 11 SRAM macros of the new memory release: eight
 single-port 256x64 line segments, a single-port 512x32 region map and two
 two-port 256x32 FIFO halves. A speed grade of the same design runs the
-pixel clock at 140 MHz in the same outline (release 1.2, below).
+pixel clock at 140 MHz in the same outline (release 1.2, below), and a
+compact derivative lays release 1.1's design out in a smaller outline
+(release 1.3 when released, below).
 
 ![Routed layout of run route_08](runs/route_08.png)
 
@@ -22,7 +24,10 @@ runs/route_08.rst shows the placement by unit and the congestion map.
 ## Status
 
 The design is signed off, as release 1.0, as release 1.1 and as the
-speed grade 140 MHz, release 1.2 (below).
+speed grade 140 MHz, release 1.2 (below). The compact derivative, in
+an outline 9.9% smaller, is laid out and passed its own checks and the
+whole sign-off in the working build (run compact_09), but release 1.3
+has not been made from a clean checkout (below).
 For release 1.0, `make signoff` on a clean checkout of commit 72b04c5,
 with an empty build folder, rebuilt every stage to GDS, ran the
 project's own checks and then the whole `signoff run`, which ended with
@@ -119,6 +124,40 @@ and release 1.1's from run eco_01 and route_08.
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two survivors) |
 | Equivalence | layout netlist equal to its RTL | proved against the patched RTL | proved against the patched RTL (make grade-equiv) |
 | Hand-off views | LEF, Liberty at both corners | views/care_mask/ | views/grade_140/: LEF equal to release 1.1's but for the antenna figures of 223 of 228 pins (make grade-same-lef) |
+
+### Compact derivative (release 1.3, not yet released)
+
+The compact derivative is release 1.1's design (the released RTL with
+eco/care_mask.patch applied to a copy, the same bench and function) at
+the standard grade, laid out again in an outline of at most 3,536,000
+um2, so that each of the chip's eight channels gives up 0.39 mm2. It is
+a flow variant (compact/compact.mk, flow/config_compact.mk) with its
+own sign-off configuration, signoff/compare_engine_compact.toml, which
+includes the derivative's locked limits and freezes ports and pin order
+against release 1.1's routed DEF. Its floorplan is designed again: the
+pixel under test's logic beside the west pair instead of over it, the
+region map east of that logic, the sorters under the map's pin line,
+the FIFO pair 80 um off the east edge with a wider channel and a small
+region for the candidate output registers at the cand_* pins (runs
+compact_01 to compact_09, runs/compact_runs.rst). The table gives the
+derivative beside release 1.1. The derivative's figures come from run
+compact_09 (the layout of commit 8bef95f in the working build; sign-off
+figures from the whole sign-off run on that layout, which passed every check but record, since the derivative had no recorded row yet; runs/compact_runs.rst, section 5),
+release 1.1's from runs eco_01 and route_08.
+
+| Target | Specification | Release 1.1 | Compact derivative |
+|---|---|---|---|
+| Die | at most 3,930,000 um2 (1.1); at most 3,536,000 um2, no wider than 2,504.64 um and no taller than 1,568.70 um (derivative) | 3,929,029 um2 | 2504.64 x 1409.94 um, 3,531,392 um2: 389,637 um2 (9.9%) less, 3.12 mm2 over eight channels |
+| Pixel clock, slow corner | 7.843 ns | setup slack +0.228 ns | setup slack +0.386 ns (region map read), sign-off |
+| Hold, every mode and corner | 0 ns or better | +0.072 ns (shift, fast) | +0.058 ns (fast corner, both modes), sign-off |
+| Throughput, latency | 4.0 pixels per cycle; constant, at most 15 cycles | 4.000; 15 at 19 pitches, spread 0 | 4.000; 15, spread 0 (sign-off bench, compact_routed subset) |
+| Starting utilization, aspect | the derivative's own figures | 0.62, 1.597 | 0.690, 1.776 (stated in flow/config_compact.mk); 0.718 as placed (ceiling 0.78) |
+| Cells | about 105,000 (the derivative's own planned figure) | 99,515 after the ECO | 95,040 placed in run compact_09 (94,957 to 95,129 in runs compact_01 to compact_08) (planned 95,000, make compact-check); 82,942 synthesized |
+| Routing | clean, no global route overflow before detailed routing | clean | 0 router violations and 0 antenna violations; global route left 6 edges on TopMetal1 (see open items) |
+| Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix registers 1.78 to 2.08 ns (skew 0.30) | clk_pix registers 1.63 to 1.93 ns (skew 0.30), every SRAM pin within -0.056 to +0.023 ns; clk_fab 0.98 to 1.12 ns (skew 0.14) (make compact-check-clocks) |
+| Static IR drop | 3% per rail | 0.20% at 63.9 mW | 0.30% (3.6 mV) on VDD, 0.25% on VSS, at 62.4 mW, sign-off |
+| Equivalence | layout netlist equal to its RTL | proved against the patched RTL | proved against the patched RTL, scan_en held at 0 (make compact-equiv on run compact_09) |
+| Hand-off views | LEF, Liberty at both corners | views/care_mask/ | views/compact/ (make compact-views; make compact-check-views: VIEWS PASS) |
 
 RTL freeze: the RTL is frozen as of commit 1ee2a0b; its files last
 changed in commit 1bfd0b8. A later RTL change must name the report,
@@ -256,6 +295,44 @@ Open for the speed grade 140 MHz (runs grade_01 to grade_05):
   antenna check has not been run with the grade's LEF (integration
   notes, section 9).
 
+Open for the compact derivative (runs compact_01 to compact_09):
+
+- Release 1.3 is not made. `make signoff` on a clean checkout with an
+  empty build folder (all four configurations) and `signoff run
+  signoff/compare_engine_compact.toml --release` have not been run, so
+  the latency table by pitch from its whole sign-off bench (make
+  compact-latency-table) is not written. The derivative's figures were
+  recorded with --record from the working build (runs/signoff.csv),
+  not from a clean checkout.
+- Detailed routing started with 6 overflowing global-route edges on
+  TopMetal1 over the FIFO pair's lower macro (one clock net and one
+  other net), not with none; the router finished without a violation
+  (compact_08, compact_09). Three edge gaps of the FIFO pair and four
+  region variants were tried before (runs/compact_runs.rst).
+- The placed design holds the fabric's scan chains at 35 and 36 um a
+  link in 80 um strips, near the 40 um target; the pixel chain 8 has
+  38 um (make compact-check, compact_09).
+- The tie cells are not shared: release 1.0's layout holds 3,519, not
+  the plan's 10,700, and sharing would save about 1% of the room.
+- The integration notes do not yet give the derivative's pins, straps
+  and power, and doc/antenna tables are not written for it.
+- The routed layout's setup repair runs without a margin for sign-off's
+  maximum RC: the derivative's timing had room (+0.386 ns at sign-off),
+  so no margin was derived from the RC ratio and the repair on
+  sign-off's RC was not needed.
+- Hold at sign-off is +0.058 ns (fast corner), the smallest margin of
+  the derivative.
+- CI runs the derivative's flow to GDS, its placed-design check, its
+  early and routed sign-off runs and its equivalence, in a lane beside
+  the function levels and the other layouts. It leaves out its views
+  and their check, its clock check, its scan and four-state runs and
+  its whole sign-off, which make signoff runs. .ci/run passed on a clean clone of commit 8bef95f in 33.7 minutes, against an aim of about 30, with a whole sign-off run of the derivative at -j 4 on the same machine at the same time; the clean clone built the derivative's DEF and netlist byte-identical to run compact_09.
+- Release 1.0's open items stand for the derivative too (two mutant
+  survivors, the rtl check resting 1,088 of 31,407 compare points on
+  random cycles, decks without extra rules and density, SRAMs as black
+  boxes in LVS, the TopMetal2 pitch assumption, the Liberty view
+  limits).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -266,9 +343,10 @@ Open for the speed grade 140 MHz (runs grade_01 to grade_05):
 | tests/ | Bench cases (tests/cases/, generated by gen_cases.py), gate-level testbenches, the latency table script |
 | constraints/ | SDC by mode: func, shift, and the flow's own |
 | flow/ | Layout settings and hooks: floorplan, macros, regions, pins, grid, scan, hold repair, checks, views, pictures |
-| views/ | Committed hand-off LEF and Liberty views, generated by make views; views/care_mask/ holds release 1.1's, generated by make eco-views, and views/grade_140/ the speed grade's, generated by make grade-views |
+| views/ | Committed hand-off LEF and Liberty views, generated by make views; views/care_mask/ holds release 1.1's, generated by make eco-views, views/grade_140/ the speed grade's, generated by make grade-views, and views/compact/ the compact derivative's, generated by make compact-views |
 | eco/ | The release 1.1 patch, its make include, the copy's design description and the release 1.0 and 1.1 hashes |
-| grade/ | The speed grade's make include and the script that writes its design description |
+| grade/ | The speed grade's make include, the script that writes its design description and the release 1.2 hashes |
+| compact/ | The compact derivative's make include |
 | tools/ | Tool-specific commands, synthesis script and versions (tools/README.rst) |
 | signoff/ | Sign-off configuration, locked limits and open items |
 | doc/ | Specification, interface, design review, memory plan, integration notes |
@@ -285,13 +363,15 @@ and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model test, sign-off of the RTL (lock, design, bench, mutants, coverage), the flow to GDS, the placed-design, slack and clock checks, the views and their check, the netlist check, the early sign-off run, the routed sign-off checks with the bench and goals, equivalence and both gate-level runs; then the release 1.0 hashes, the release 1.1 ECO (patched cases and model, bench, mutants and coverage, the negative bench, the ECO stage to GDS and its equivalence) and its hashes, and the speed grade (flow to GDS, early and routed sign-off runs, equivalence, and the release 1.0 and 1.1 hashes again) |
+| `make ci` | The test command: release 1.0's flow to GDS and the release 1.1 ECO to GDS with the model test and patched cases; then three lanes side by side: sign-off of the RTL of releases 1.0 and 1.1 (lock, design, bench, mutants, coverage) and the negative bench; release 1.0's placed-design, slack and clock checks, views and their check, netlist check, early and routed sign-off runs, equivalence and gate-level runs, the ECO's equivalence and the speed grade (flow to GDS, early and routed sign-off runs, equivalence); the compact derivative (flow to GDS, placed-design check, early and routed sign-off runs, equivalence); then the release 1.0, 1.1 and 1.2 hashes |
 | `make final` | Synthesis, floorplan, placement, clock tree, routing with hold repair, and GDS, each stage saved under build/ |
 | `make check` | The placed design against the floorplan, cell count and scan targets |
 | `make check-clocks`, `make check-netlists` | Clock insertion and skew; the memory set of the netlists, GDS and views |
 | `make scan-sim`, `make x-sim`, `make equiv` | Scan shift through every chain, reset from X, equivalence with the RTL |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty and SDC per corner, netlist, SPEF at max and min RC), and their check against the routed block |
-| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off, for release 1.0, the release 1.1 ECO and the speed grade |
+| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off, for release 1.0, the release 1.1 ECO, the speed grade and the compact derivative |
+| `make compact-final`, `make compact-check`, `make compact-check-negative`, `make compact-check-clocks`, `make compact-views`, `make compact-check-views`, `make compact-check-netlists`, `make compact-scan-sim`, `make compact-x-sim`, `make compact-equiv` | The compact derivative: synthesis to GDS in its own outline, its own checks (the stated 1.6:1 must fail the placed-design check) and views |
+| `make compact-grt`, `make compact-classes`, `make compact-congestion`, `make compact-early`, `make compact-routed`, `make compact-power-sources`, `make check-release-1-2` | Judging a stage of the derivative (global route, slack by class, overflow by layer), its sign-off subsets and feed points; the release 1.2 DEF and netlist must be unchanged |
 | `make eco` | Release 1.1: patched copy, its case and model checks, synthesis, the ECO stage on the released database, GDS and views |
 | `make eco-equiv`, `make eco-check-views`, `make eco-same-lef`, `make eco-scan-sim`, `make eco-x-sim`, `make eco-check-netlists`, `make eco-check-clocks` | The own checks on the ECO layout |
 | `make eco-bench-released`, `make check-release` | The patched bench must fail on the released RTL; the release 1.0 DEF and netlist must be unchanged |
