@@ -242,3 +242,19 @@ make compact-x-sim and make compact-equiv (proved against the patched
 RTL, scan_en held at 0). make check-release, check-release-1-1 and
 check-release-1-2 found releases 1.0, 1.1 and 1.2 byte-identical after
 the derivative's changes to the shared scripts.
+
+6. Recorded sign-off of compact_09
+==================================
+
+signoff run signoff/compare_engine_compact.toml -j 12 --record on the
+same working build (commit f4faad2) ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS compare_engine_compact: 31 passed; not applicable: levels, faults, record
+
+Its figures equal section 5's and stand in runs/signoff.csv. make
+compact-latency-table wrote runs/latency_by_pitch_compact.rst from its
+bench logs: every one of the 20,514 timed records left 15 cycles after
+the pixel four pitches ahead, spread 0. This is not release 1.3, which
+needs make signoff on a clean checkout and a --release run.

@@ -47,3 +47,19 @@ compare_engine_care_mask,setup_slack_ns,0.227761
 compare_engine_care_mask,synth_cells,82942
 compare_engine_care_mask,timed_endpoints,50977
 compare_engine_care_mask,wire_length_um,4.91661e+06
+compare_engine_compact,bench_latency_cycles,15
+compare_engine_compact,bench_pixels_per_cycle,4
+compare_engine_compact,cell_area_um2,1.47687e+06
+compare_engine_compact,core_area_um2,3.41327e+06
+compare_engine_compact,die_area_um2,3.53139e+06
+compare_engine_compact,excepted_endpoints,1676
+compare_engine_compact,exceptions,13
+compare_engine_compact,hold_slack_ns,0.057889
+compare_engine_compact,latency_spread_cycles,0
+compare_engine_compact,max_delays_ns,7.843
+compare_engine_compact,period_ns,7.843
+compare_engine_compact,power_mw,62.4335
+compare_engine_compact,setup_slack_ns,0.3862
+compare_engine_compact,synth_cells,82942
+compare_engine_compact,timed_endpoints,50977
+compare_engine_compact,wire_length_um,4.95278e+06

@@ -142,7 +142,7 @@ region for the candidate output registers at the cand_* pins (runs
 compact_01 to compact_09, runs/compact_runs.rst). The table gives the
 derivative beside release 1.1. The derivative's figures come from run
 compact_09 (the layout of commit 8bef95f in the working build; sign-off
-figures from the whole sign-off run on that layout, which passed every check but record, since the derivative had no recorded row yet; runs/compact_runs.rst, section 5),
+figures from the whole sign-off runs on that layout: SIGNOFF PASS with --record; runs/compact_runs.rst, sections 5 and 6),
 release 1.1's from runs eco_01 and route_08.
 
 | Target | Specification | Release 1.1 | Compact derivative |
@@ -150,7 +150,7 @@ release 1.1's from runs eco_01 and route_08.
 | Die | at most 3,930,000 um2 (1.1); at most 3,536,000 um2, no wider than 2,504.64 um and no taller than 1,568.70 um (derivative) | 3,929,029 um2 | 2504.64 x 1409.94 um, 3,531,392 um2: 389,637 um2 (9.9%) less, 3.12 mm2 over eight channels |
 | Pixel clock, slow corner | 7.843 ns | setup slack +0.228 ns | setup slack +0.386 ns (region map read), sign-off |
 | Hold, every mode and corner | 0 ns or better | +0.072 ns (shift, fast) | +0.058 ns (fast corner, both modes), sign-off |
-| Throughput, latency | 4.0 pixels per cycle; constant, at most 15 cycles | 4.000; 15 at 19 pitches, spread 0 | 4.000; 15, spread 0 (sign-off bench, compact_routed subset) |
+| Throughput, latency | 4.0 pixels per cycle; constant, at most 15 cycles | 4.000; 15 at 19 pitches, spread 0 | 4.000; 15 for all 20,514 timed records, spread 0 (runs/latency_by_pitch_compact.rst) |
 | Starting utilization, aspect | the derivative's own figures | 0.62, 1.597 | 0.690, 1.776 (stated in flow/config_compact.mk); 0.718 as placed (ceiling 0.78) |
 | Cells | about 105,000 (the derivative's own planned figure) | 99,515 after the ECO | 95,040 placed in run compact_09 (94,957 to 95,129 in runs compact_01 to compact_08) (planned 95,000, make compact-check); 82,942 synthesized |
 | Routing | clean, no global route overflow before detailed routing | clean | 0 router violations and 0 antenna violations; global route left 6 edges on TopMetal1 (see open items) |
@@ -300,10 +300,9 @@ Open for the compact derivative (runs compact_01 to compact_09):
 - Release 1.3 is not made. `make signoff` on a clean checkout with an
   empty build folder (all four configurations) and `signoff run
   signoff/compare_engine_compact.toml --release` have not been run, so
-  the latency table by pitch from its whole sign-off bench (make
-  compact-latency-table) is not written. The derivative's figures were
-  recorded with --record from the working build (runs/signoff.csv),
-  not from a clean checkout.
+  no release tag exists. The derivative's figures were recorded with
+  --record from a whole sign-off run in the working build (SIGNOFF
+  PASS, runs/compact_runs.rst, section 6), not from a clean checkout.
 - Detailed routing started with 6 overflowing global-route edges on
   TopMetal1 over the FIFO pair's lower macro (one clock net and one
   other net), not with none; the router finished without a violation
