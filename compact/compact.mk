@@ -186,11 +186,28 @@ compact-check-negative: $(COMPACT_RESULTS)/3_place.def
 # GDS, netlist, SPEF, SDC, LEF and Liberty of the derivative
 compact: compact-views
 
+# Each signal pin's place and antenna figures for chip integration,
+# from the committed LEF (doc/pins_compact.rst, integration notes
+# section 10); the check fails if the committed table is not the one
+# that the committed LEF gives
+COMPACT_PIN_TABLE = python3 flow/pin_table.py views/$(COMPACT)/$(DESIGN_NAME).lef \
+                    --title "Pins of the compact derivative"
+
+compact-pin-table:
+	$(COMPACT_PIN_TABLE) -o doc/pins_$(COMPACT).rst
+
+compact-check-pin-table:
+	mkdir -p $(COMPACT_REPORTS)
+	$(COMPACT_PIN_TABLE) -o $(COMPACT_REPORTS)/pins_$(COMPACT).rst
+	cmp $(COMPACT_REPORTS)/pins_$(COMPACT).rst doc/pins_$(COMPACT).rst
+	@echo "compact-check-pin-table: doc/pins_$(COMPACT).rst is the committed LEF's"
+
 # Feed points of the derivative's sign-off configuration, from its
 # routed layout's TopMetal1 straps
 compact-power-sources: $(COMPACT_RESULTS)/6_final.odb
 	python3 flow/power_sources.py $(COMPACT_RESULTS)/6_final.def $(COMPACT_CONFIG)
 
+.PHONY: compact-pin-table compact-check-pin-table
 .PHONY: compact compact-check-negative compact-power-sources compact-equiv compact-scan-sim compact-x-sim compact-views \
         compact-check-views compact-check-views-negative compact-check-netlists compact-check-clocks
 
@@ -217,7 +234,7 @@ compact-check-release: $(COMPACT_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-release check-release-1-1 check-release-1-2
 
 signoff-compact: compact-final compact-check compact-check-negative compact-check-clocks compact-views compact-check-views \
-                 compact-check-netlists compact-scan-sim compact-x-sim compact-equiv compact-check-release
+                 compact-check-netlists compact-scan-sim compact-x-sim compact-equiv compact-check-pin-table compact-check-release
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --out $(COMPACT_SIGNOFF)
 
 .PHONY: compact-early compact-routed compact-latency-table compact-check-release signoff-compact

@@ -477,7 +477,18 @@ their places. The 34 west pins (pix_in_*) stand between y = 883.94 and
 tracks scaled by 0.752), and the 66 east pins (cand_*) between y =
 575.45 and 778.68 um, in the channel of the FIFO pair (gaps scaled by
 1.355). The chip's wiring to the west and east pins must follow the
-derivative's LEF, not release 1.1's.
+derivative's LEF, not release 1.1's. The table "Pins of the compact
+derivative" (make compact-pin-table, from the committed LEF; make
+compact-check-pin-table fails when it no longer matches) gives each of
+the 226 signal pins with its edge, layer, centre, size and antenna
+figures.
+
+Antennas. The LEF's antenna figures follow the derivative's routing.
+The largest cumulative area ratio that it states for an input is
+4,897 (hwdata[28], on TopMetal1; release 1.1: 2,491 on scan_in[11]),
+and 108 of the 109 inputs state one. The chip's antenna check has not
+been run with the derivative's LEF; the chip must run it with these
+figures before it takes the derivative.
 
 Supply. The grid is release 1.1's: TopMetal1 straps, fed by the chip's
 TopMetal2 straps at the pitch of section 6, with the same strap pitch
