@@ -150,6 +150,22 @@ TopMetal1 (compact_08 and compact_09), not with none: the router
 finished with no violation. Three settings of the FIFO pair's edge gap
 (0, 40, 60 um) and the region variants above were tried first.
 
+The global route log of compact_09 (read again for release 1.3) shows
+where the six stand and what was left when detailed routing began. The
+six edges lie in two TopMetal1 columns over the FIFO pair, at x 1886
+to 1894 um (y 886 to 914 um; nets net20230 and
+u_candidate_fifo.read_data[9]) and at x 2131 to 2138 um (y 432 to 446
+um; nets net22302 and net25220). Over a macro TopMetal1 is the only
+vertical layer, and beside a supply strap a gcell keeps one track
+after the 0.10 adjustment; two nets asked for it. The router reports
+that every such edge still had a free track. After the repairs at
+global route (953 buffers for slew and capacitance, 242 hold buffers),
+the guide handed to detailed routing had one edge over its adjusted
+capacity, by one track with tracks free: a vertical edge at x 2434 to
+2441 um, y 569 to 576 um, in the FIFO pair's channel just south of the
+cand_* pins (capacity 24, usage 25). No attempt aimed at these last
+edges alone was run; they stay an open item.
+
 3. Worst setup slack by class (compact_09)
 ==========================================
 
