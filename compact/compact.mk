@@ -137,12 +137,17 @@ compact-classes:
 	  || { tail -5 $(COMPACT_REPORTS)/$(CLASS_STAGE)_classes.log; exit 1; }
 	sed -n '/^class /,$$p' $(COMPACT_REPORTS)/$(CLASS_STAGE)_classes.log
 
-# Global route congestion of a saved stage, overflow by layer
+# Global route congestion of a saved stage, overflow by layer. A trial
+# adjustment, such as CONGESTION_ADJUST="TopMetal1 0", is judged under
+# the name CONGESTION_TRIAL, beside the stage's own report.
+CONGESTION_TRIAL ?= $(if $(CONGESTION_ADJUST),trial)
+CONGESTION_STEM   = $(CLASS_STAGE)$(if $(CONGESTION_TRIAL),_$(CONGESTION_TRIAL))_congestion
 compact-congestion:
 	mkdir -p $(COMPACT_REPORTS) $(COMPACT_LOGS)
-	REPORT_ODB=$(COMPACT_RESULTS)/$(CLASS_STAGE).odb REPORT_CONGESTION=$(COMPACT_REPORTS)/$(CLASS_STAGE)_congestion.rpt \
-	  $(LAYOUT_RUN) flow/congestion.tcl > $(COMPACT_LOGS)/$(CLASS_STAGE)_congestion.log 2>&1
-	grep -E "^(Total|Metal|TopMetal)" $(COMPACT_LOGS)/$(CLASS_STAGE)_congestion.log | tail -8
+	REPORT_ODB=$(COMPACT_RESULTS)/$(CLASS_STAGE).odb REPORT_CONGESTION=$(COMPACT_REPORTS)/$(CONGESTION_STEM).rpt \
+	  $(if $(CONGESTION_ADJUST),REPORT_LAYER_ADJUSTMENT="$(CONGESTION_ADJUST)") \
+	  $(LAYOUT_RUN) flow/congestion.tcl > $(COMPACT_LOGS)/$(CONGESTION_STEM).log 2>&1
+	grep -E "^(Trial|Total|Metal|TopMetal)" $(COMPACT_LOGS)/$(CONGESTION_STEM).log | tail -9
 
 .PHONY: compact-grt compact-classes compact-congestion
 

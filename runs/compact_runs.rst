@@ -163,8 +163,35 @@ global route (953 buffers for slew and capacitance, 242 hold buffers),
 the guide handed to detailed routing had one edge over its adjusted
 capacity, by one track with tracks free: a vertical edge at x 2434 to
 2441 um, y 569 to 576 um, in the FIFO pair's channel just south of the
-cand_* pins (capacity 24, usage 25). No attempt aimed at these last
-edges alone was run; they stay an open item.
+cand_* pins (capacity 24, usage 25).
+
+One trial aimed at these edges (compact_10): global route alone on
+compact_09's tree database (make compact-congestion CLASS_STAGE=4_cts,
+without the stage's repairs), with TopMetal1's adjustment changed.
+
+.. list-table:: Table 1a. Global route of compact_09's tree database by TopMetal1 adjustment
+   :header-rows: 1
+
+   * - TopMetal1 adjustment
+     - TopMetal1 resources (tracks)
+     - Overflowing edges
+   * - 0.10 (routing.tcl)
+     - 58,111 of 95,266
+     - 4 (Metal3 1, TopMetal1 3)
+   * - 0.05
+     - 58,305 of 95,266
+     - 4 (Metal3 1, TopMetal1 3)
+   * - 0
+     - 95,266 of 95,266
+     - 0
+
+At 0.05 the same edges overflow: the 39% of TopMetal1 that is taken
+lies under the supply straps and macros, not in the adjustment. At 0
+the router counted every TopMetal1 track as free, straps included, so
+its zero is not a figure that detailed routing could keep; the trial
+is not taken. The edges stay an open item: the cause is two nets
+crossing a FIFO macro beside a strap, and the remedy left untried is
+to keep those nets' drivers off the macro's shadow.
 
 3. Worst setup slack by class (compact_09)
 ==========================================

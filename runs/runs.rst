@@ -315,3 +315,13 @@ Area is the standard-cell area reported by the flow.
      - 0 (router)
      - see compact_runs.rst
      - compact_runs.rst
+   * - compact_10
+     - compact_09's tree database, trial adjustments of flow/congestion.tcl
+     - Global route alone, TopMetal1 adjustment 0.05 and 0; not taken
+     - n/a
+     - n/a
+     - n/a
+     - 4 at 0.10 and 0.05; 0 at 0 (straps counted free)
+     - n/a
+     - n/a
+     - compact_runs.rst
