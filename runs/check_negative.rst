@@ -173,6 +173,14 @@ the build folder and not kept.
      - A period for a clock that the design has not (clk_x), and a
        period of 0
      - Stops for each
+   * - flow/pin_table.py
+     - The derivative's LEF with one pin's shape moved 3 um inside the
+       die, and with one antenna figure made unreadable; a file that
+       does not exist
+     - Stops with status 2 for each, and writes no table
+   * - make compact-check-pin-table
+     - The committed pin table with one centre changed by 1 nm
+     - FAIL: the tables differ (cmp)
 
 4. Not checked
 ==============
@@ -187,4 +195,6 @@ again on run route_08. The rows from make eco-cases on were run on
 the working build of run eco_01. make eco-same-lef compares with cmp
 and was not run on a wrong input. The rows from make
 grade-same-lef-negative on were run on the working builds of runs
-grade_04 and grade_05 and on scratch copies in /tmp.
+grade_04 and grade_05 and on scratch copies in /tmp. The pin-table
+rows were run on scratch copies of the derivative's committed LEF and
+table (commit c22a9d6).
