@@ -370,7 +370,7 @@ ci-lane-release:
 	  eco-equiv grade-final grade-early grade-routed grade-equiv
 
 ci-lane-compact:
-	$(CI_LANE) compact-final compact-check compact-early compact-routed compact-equiv
+	$(CI_LANE) compact-check-pin-table compact-final compact-check compact-early compact-routed compact-equiv
 
 .PHONY: ci-lane-function ci-lane-release ci-lane-compact
 

@@ -303,29 +303,43 @@ Open for the compact derivative (runs compact_01 to compact_09):
   no release tag exists. The derivative's figures were recorded with
   --record from a whole sign-off run in the working build (SIGNOFF
   PASS, runs/compact_runs.rst, section 6), not from a clean checkout.
-- Detailed routing started with 6 overflowing global-route edges on
-  TopMetal1 over the FIFO pair's lower macro (one clock net and one
-  other net), not with none; the router finished without a violation
-  (compact_08, compact_09). Three edge gaps of the FIFO pair and four
-  region variants were tried before (runs/compact_runs.rst).
+- Detailed routing did not start with no overflow: the first global
+  route left 6 edges on TopMetal1 in two columns over the FIFO pair,
+  where a supply strap leaves one track and two nets cross the macro,
+  and after the repairs the guide had one edge over its adjusted
+  capacity, by one track with tracks free (compact_09). The router
+  finished without a violation. Three edge gaps of the FIFO pair and
+  four region variants were tried before, and TopMetal1 adjustments of
+  0.05 and 0 at global route after (compact_10: the same edges at
+  0.05; at 0 the router counts the straps' tracks as free, so that
+  zero was not taken). Keeping the two nets off the macro was not
+  tried (runs/compact_runs.rst, section 2).
 - The placed design holds the fabric's scan chains at 35 and 36 um a
   link in 80 um strips, near the 40 um target; the pixel chain 8 has
   38 um (make compact-check, compact_09).
 - The tie cells are not shared: release 1.0's layout holds 3,519, not
   the plan's 10,700, and sharing would save about 1% of the room.
-- The integration notes do not yet give the derivative's pins, straps
-  and power, and doc/antenna tables are not written for it.
+- The chip's antenna check has not been run with the derivative's
+  LEF. Its inputs state cumulative antenna ratios up to 4,897
+  (hwdata[28]; release 1.1 up to 2,491), listed pin by pin with each
+  pin's place in doc/pins_compact.rst (integration notes, section 10).
 - The routed layout's setup repair runs without a margin for sign-off's
   maximum RC: the derivative's timing had room (+0.386 ns at sign-off),
   so no margin was derived from the RC ratio and the repair on
   sign-off's RC was not needed.
 - Hold at sign-off is +0.058 ns (fast corner), the smallest margin of
   the derivative.
-- CI runs the derivative's flow to GDS, its placed-design check, its
-  early and routed sign-off runs and its equivalence, in a lane beside
-  the function levels and the other layouts. It leaves out its views
-  and their check, its clock check, its scan and four-state runs and
-  its whole sign-off, which make signoff runs. .ci/run passed on a clean clone of commit 8bef95f in 33.7 minutes, against an aim of about 30, with a whole sign-off run of the derivative at -j 4 on the same machine at the same time; the clean clone built the derivative's DEF and netlist byte-identical to run compact_09.
+- CI runs the derivative's pin-table check, its flow to GDS, its
+  placed-design check, its early and routed sign-off runs and its
+  equivalence, in a lane beside the function levels and the other
+  layouts. It leaves out its views and their check, its clock check,
+  its scan and four-state runs and its whole sign-off, which make
+  signoff runs. .ci/run passed on a clean clone of commit 8bef95f in
+  33.7 minutes, against an aim of about 30, with a whole sign-off run
+  of the derivative at -j 4 on the same machine at the same time; the
+  clean clone built the derivative's DEF and netlist byte-identical to
+  run compact_09. The CI run of commit 5729635 passed in 1,883 s (31.4
+  minutes).
 - Release 1.0's open items stand for the derivative too (two mutant
   survivors, the rtl check resting 1,088 of 31,407 compare points on
   random cycles, decks without extra rules and density, SRAMs as black
