@@ -454,7 +454,7 @@ those of section 6 in both grades.
 10. Compact derivative
 ======================
 
-The compact derivative (release 1.3 when released) is release 1.1's
+The compact derivative (release 1.3) is release 1.1's
 design in a smaller outline. It takes release 1.1's place on the chip:
 its die, 2504.64 x 1409.94 um (3,531,392 um2), is as wide as release
 1.1's and 158.76 um lower, so it fits inside release 1.1's outline.

@@ -325,3 +325,13 @@ Area is the standard-cell area reported by the flow.
      - n/a
      - n/a
      - compact_runs.rst
+   * - release_1_3
+     - 3229f77
+     - Compact derivative, make signoff and release sign-off from a clean checkout (PASS)
+     - +0.386 (sign-off)
+     - 0.0
+     - +0.058 (sign-off)
+     - 6
+     - 0
+     - 1,476,865 (73.1%)
+     - release_1_3.rst

@@ -12,7 +12,7 @@ single-port 256x64 line segments, a single-port 512x32 region map and two
 two-port 256x32 FIFO halves. A speed grade of the same design runs the
 pixel clock at 140 MHz in the same outline (release 1.2, below), and a
 compact derivative lays release 1.1's design out in a smaller outline
-(release 1.3 when released, below).
+(release 1.3, below).
 
 ![Routed layout of run route_08](runs/route_08.png)
 
@@ -23,11 +23,10 @@ runs/route_08.rst shows the placement by unit and the congestion map.
 
 ## Status
 
-The design is signed off, as release 1.0, as release 1.1 and as the
-speed grade 140 MHz, release 1.2 (below). The compact derivative, in
-an outline 9.9% smaller, is laid out and passed its own checks and the
-whole sign-off in the working build (run compact_09), but release 1.3
-has not been made from a clean checkout (below).
+The design is signed off, as release 1.0, as release 1.1, as the speed
+grade 140 MHz, release 1.2, and as the compact derivative in an outline
+9.9% smaller, release 1.3 (below), each from a clean checkout with
+`signoff run --release` ending SIGNOFF PASS.
 For release 1.0, `make signoff` on a clean checkout of commit 72b04c5,
 with an empty build folder, rebuilt every stage to GDS, ran the
 project's own checks and then the whole `signoff run`, which ended with
@@ -125,7 +124,7 @@ and release 1.1's from run eco_01 and route_08.
 | Equivalence | layout netlist equal to its RTL | proved against the patched RTL | proved against the patched RTL (make grade-equiv) |
 | Hand-off views | LEF, Liberty at both corners | views/care_mask/ | views/grade_140/: LEF equal to release 1.1's but for the antenna figures of 223 of 228 pins (make grade-same-lef) |
 
-### Compact derivative (release 1.3, not yet released)
+### Compact derivative (release 1.3)
 
 The compact derivative is release 1.1's design (the released RTL with
 eco/care_mask.patch applied to a copy, the same bench and function) at
@@ -142,7 +141,10 @@ region for the candidate output registers at the cand_* pins (runs
 compact_01 to compact_09, runs/compact_runs.rst). The table gives the
 derivative beside release 1.1. The derivative's figures come from run
 compact_09 (the layout of commit 8bef95f in the working build; sign-off
-figures from the whole sign-off runs on that layout: SIGNOFF PASS with --record; runs/compact_runs.rst, sections 5 and 6),
+figures from the whole sign-off runs on that layout: SIGNOFF PASS with
+--record; runs/compact_runs.rst, sections 5 and 6), which the clean
+build and release sign-off of release 1.3 (commit 3229f77,
+runs/release_1_3.rst) gave again with the same DEF and netlist;
 release 1.1's from runs eco_01 and route_08.
 
 | Target | Specification | Release 1.1 | Compact derivative |
@@ -153,7 +155,7 @@ release 1.1's from runs eco_01 and route_08.
 | Throughput, latency | 4.0 pixels per cycle; constant, at most 15 cycles | 4.000; 15 at 19 pitches, spread 0 | 4.000; 15 for all 20,514 timed records, spread 0 (runs/latency_by_pitch_compact.rst) |
 | Starting utilization, aspect | the derivative's own figures | 0.62, 1.597 | 0.690, 1.776 (stated in flow/config_compact.mk); 0.718 as placed (ceiling 0.78) |
 | Cells | about 105,000 (the derivative's own planned figure) | 99,515 after the ECO | 95,040 placed in run compact_09 (94,957 to 95,129 in runs compact_01 to compact_08) (planned 95,000, make compact-check); 82,942 synthesized |
-| Routing | clean, no global route overflow before detailed routing | clean | 0 router violations and 0 antenna violations; global route left 6 edges on TopMetal1 (see open items) |
+| Routing | clean, no global route overflow before detailed routing | clean | 0 router violations and 0 antenna violations; the first global route left 6 edges on TopMetal1, the guide after repair 1 edge over its adjusted capacity with tracks free (see open items) |
 | Clock trees | insertion at most 2.5 ns, skew at most 0.5 ns | clk_pix registers 1.78 to 2.08 ns (skew 0.30) | clk_pix registers 1.63 to 1.93 ns (skew 0.30), every SRAM pin within -0.056 to +0.023 ns; clk_fab 0.98 to 1.12 ns (skew 0.14) (make compact-check-clocks) |
 | Static IR drop | 3% per rail | 0.20% at 63.9 mW | 0.30% (3.6 mV) on VDD, 0.25% on VSS, at 62.4 mW, sign-off |
 | Equivalence | layout netlist equal to its RTL | proved against the patched RTL | proved against the patched RTL, scan_en held at 0 (make compact-equiv on run compact_09) |
@@ -200,6 +202,19 @@ files in views/grade_140/, and make grade-views rebuilds them with the
 GDS, netlist, SPEF and SDC. .ci/run passed on a clean clone of the same
 commit in 35.9 minutes.
 
+Release 1.3, the compact derivative, is commit 3229f77. `make signoff`
+on a clean checkout of that commit, with an empty build folder and an
+empty HOME, rebuilt and signed off all four configurations in 111
+minutes (SIGNOFF PASS for compare_engine, compare_engine_care_mask,
+compare_engine_140 and compare_engine_compact, every own check passing,
+the release 1.0, 1.1 and 1.2 DEF and netlist unchanged, the
+derivative's byte-identical to run compact_09's), and `signoff run
+signoff/compare_engine_compact.toml --release` then ended with SIGNOFF
+PASS, nothing open, in 18 minutes (runs/release_1_3.rst). Its hand-off
+views are the LEF and Liberty files in views/compact/, and make
+compact-views rebuilds them with the GDS, netlist, SPEF and SDC;
+doc/pins_compact.rst gives each pin's place and antenna figures.
+
 What is closed: the specification, reference model, RTL, testbench,
 constraints by mode, floorplan, scan, clock trees, routing, hold repair
 on the routed layout, GDS and the hand-off views, with sign-off passing
@@ -207,7 +222,9 @@ on a clean rebuild; and the release 1.1 ECO (patch, cases, ECO stage,
 its configuration, views and records), signed off from a clean checkout
 with --release; and the speed grade 140 MHz (flow variant, constraints
 by variable, configuration, clock changes, views and records), signed
-off from a clean checkout with --release. The open-items list,
+off from a clean checkout with --release; and the compact derivative
+(flow variant, floorplan, configuration, views, pin table and records),
+signed off from a clean checkout with --release. The open-items list,
 tb/pending (locked, with the rows that the project may narrow or drop),
 holds no item.
 
@@ -297,12 +314,10 @@ Open for the speed grade 140 MHz (runs grade_01 to grade_05):
 
 Open for the compact derivative (runs compact_01 to compact_09):
 
-- Release 1.3 is not made. `make signoff` on a clean checkout with an
-  empty build folder (all four configurations) and `signoff run
-  signoff/compare_engine_compact.toml --release` have not been run, so
-  no release tag exists. The derivative's figures were recorded with
-  --record from a whole sign-off run in the working build (SIGNOFF
-  PASS, runs/compact_runs.rst, section 6), not from a clean checkout.
+- The derivative's figures were recorded with --record from a whole
+  sign-off run in the working build (runs/compact_runs.rst, section
+  6); the clean build of release 1.3 met the record, but its own
+  figures were not recorded again.
 - Detailed routing did not start with no overflow: the first global
   route left 6 edges on TopMetal1 in two columns over the FIFO pair,
   where a supply strap leaves one track and two nets cross the macro,
@@ -339,7 +354,9 @@ Open for the compact derivative (runs compact_01 to compact_09):
   of the derivative at -j 4 on the same machine at the same time; the
   clean clone built the derivative's DEF and netlist byte-identical to
   run compact_09. The CI run of commit 5729635 passed in 1,883 s (31.4
-  minutes).
+  minutes), and .ci/run on a clean clone of commit e5fd515 in 2,088 s
+  (34.8 minutes) beside the release 1.3 sign-off (runs/release_1_3.rst,
+  section 4), against the aim of about 30.
 - Release 1.0's open items stand for the derivative too (two mutant
   survivors, the rtl check resting 1,088 of 31,407 compare points on
   random cycles, decks without extra rules and density, SRAMs as black
