@@ -57,7 +57,7 @@ endef
 # $(1) run folder, $(2) netlist
 define scan_chains
 	mkdir -p $(1)
-	python3 $(GATES_TESTS)/scan_chains.py $(2) $(1)/scan_chains.svh \
+	python3 $(GATES_TESTS)/scan_chains.py $(2) $(1)/scan_chains.svh $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') \
 	  --models $(CELL_MODELS) $(MACRO_MODELS) > $(1)/chains.log 2>&1 \
 	  || { cat $(1)/chains.log; echo "SCAN FAIL"; false; }
 endef
