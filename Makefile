@@ -148,8 +148,9 @@ check-clocks: $(FINAL)/6_final.odb
 # No withdrawn or unknown macro in the synthesized or routed netlist,
 # the GDS's cell list or the hand-off views
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+VIEW_LIB_ENDS ?= _slow.lib _fast.lib
 NETLIST_FILES = $(FINAL_SYNTH) $(FINAL)/6_final.v $(FINAL)/6_final.gds \
-                $(foreach folder,$(VIEWS_COMMITTED) $(VIEWS),$(addprefix $(folder)/$(DESIGN_NAME),.lef _slow.lib _fast.lib))
+                $(foreach folder,$(VIEWS_COMMITTED) $(VIEWS),$(addprefix $(folder)/$(DESIGN_NAME),.lef $(VIEW_LIB_ENDS)))
 
 check-netlists: $(FINAL)/6_final.odb
 	$(PYTHON_KLAYOUT) flow/check_netlists.py $(NETLIST_FILES)
@@ -351,16 +352,18 @@ power-sources: $(RESULTS)/6_final.odb
 # run at CI_SIGNOFF_CORES: the function levels of releases 1.0 and 1.1;
 # release 1.0's placed and routed checks, the ECO's equivalence and the
 # speed grade (grade/grade_140.mk) to GDS with its early and routed
-# sign-off runs and its equivalence; and the compact derivative
-# (compact/compact.mk) the same way. The release hashes of 1.0, 1.1 and
-# 1.2 are checked last.
-CI_SIGNOFF_CORES = 5
+# sign-off runs and its equivalence; the compact derivative
+# (compact/compact.mk) the same way; and the spare-cell base
+# (spare/spare.mk) the same way. Four lanes of four sign-off threads
+# keep to the machine's cores. The release hashes of 1.0 to 1.3 are
+# checked last.
+CI_SIGNOFF_CORES = 4
 CI_LANE = $(MAKE) -j1 --no-print-directory SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 ci:
 	$(CI_LANE) model-test final eco-cases eco-model-test eco-layout
-	$(MAKE) --no-print-directory -j3 ci-lane-function ci-lane-release ci-lane-compact
-	$(CI_LANE) check-release check-release-1-1 check-release-1-2
+	$(MAKE) --no-print-directory -j4 ci-lane-function ci-lane-release ci-lane-compact ci-lane-spare
+	$(CI_LANE) check-release check-release-1-1 check-release-1-2 check-release-1-3
 
 ci-lane-function:
 	$(CI_LANE) function eco-function eco-bench-released
@@ -372,12 +375,15 @@ ci-lane-release:
 ci-lane-compact:
 	$(CI_LANE) compact-check-pin-table compact-final compact-check compact-early compact-routed compact-equiv
 
-.PHONY: ci-lane-function ci-lane-release ci-lane-compact
+ci-lane-spare:
+	$(CI_LANE) spare-check-pin-table spare-final spare-check spare-early spare-routed spare-equiv
+
+.PHONY: ci-lane-function ci-lane-release ci-lane-compact ci-lane-spare
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
 # the project's own checks, for release 1.0, the ECO of 1.1, the speed
-# grade and the compact derivative
-signoff: signoff-release signoff-eco signoff-grade signoff-compact
+# grade, the compact derivative and the spare-cell base
+signoff: signoff-release signoff-eco signoff-grade signoff-compact signoff-spare
 
 signoff-release: final check check-clocks views check-views check-netlists scan-sim x-sim equiv check-release
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
@@ -398,10 +404,11 @@ LATENCY_TABLE ?= runs/latency_by_pitch.rst
 latency-table:
 	python3 tests/latency_table.py $(SIGNOFF_OUT) -o $(LATENCY_TABLE)
 
-.PHONY: model-test function early routed power-sources views ci signoff signoff-release signoff-eco signoff-grade signoff-compact check-slack latency-table
+.PHONY: model-test function early routed power-sources views ci signoff signoff-release signoff-eco signoff-grade signoff-compact signoff-spare check-slack latency-table
 
 include tools/gates.mk
 include tools/equiv.mk
 include eco/eco.mk
 include grade/grade_140.mk
 include compact/compact.mk
+include spare/spare.mk

@@ -23,17 +23,24 @@ COMPACT_CONFIG  = signoff/compare_engine_$(COMPACT).toml
 # Release 1.1's routed DEF: the pins that the derivative keeps
 COMPACT_RELEASE_DEF = $(ECO_RESULTS)/6_final.def
 
+# A layout built on the derivative (the spare-cell base, spare/spare.mk)
+# names its own settings file, which includes the derivative's, and the
+# files and scripts that it adds
+COMPACT_FLOW_CONFIG ?= flow/config_compact.mk
+COMPACT_EXTRA_CONFIGS ?=
+COMPACT_EXTRA_PLACE_INPUTS ?=
+
 # The flow's stages of one call run in order (-j1), also when make runs
 # the derivative beside another layout
-COMPACT_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(DESIGN_HOME)/flow/config_compact.mk SYNTH_DIR=$(COMPACT_SYNTH) \
+COMPACT_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(DESIGN_HOME)/$(COMPACT_FLOW_CONFIG) SYNTH_DIR=$(COMPACT_SYNTH) \
                FLOW_VARIANT=$(COMPACT) CE_RELEASE_DEF=$(COMPACT_RELEASE_DEF)
 
-COMPACT_CONFIGS     = flow/config.mk flow/config_compact.mk
+COMPACT_CONFIGS     = flow/config.mk flow/config_compact.mk $(COMPACT_EXTRA_CONFIGS)
 COMPACT_CTS_CONFIGS = $(COMPACT_CONFIGS) flow/config_compact_cts.mk
 
 # The derivative's settings that the project's own checks read: the
 # stated outline, utilization and placed-utilization ceiling
-COMPACT_SETTINGS = $(shell sed -n 's/^export \(CE_[A-Z_]*\) *= *\([^ ]*\)$$/\1=\2/p' flow/config_compact.mk)
+COMPACT_SETTINGS = $(shell sed -n 's/^export \(CE_[A-Z_]*\) *= *\([^ ]*\)$$/\1=\2/p' flow/config_compact.mk $(COMPACT_EXTRA_CONFIGS))
 
 # ====================================================================
 # Content of each stage's inputs
@@ -43,7 +50,8 @@ COMPACT_SYNTH_INPUTS = $(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synt
 COMPACT_FLOORPLAN_INPUTS = $(COMPACT_SYNTH)/$(DESIGN_NAME).v $(wildcard constraints/*.sdc) $(COMPACT_CONFIGS) \
                            $(addprefix flow/,compact_floorplan.tcl scan_swap.tcl tracks.tcl routing.tcl units.tcl macros.tcl regions.tcl pdn.tcl)
 COMPACT_PLACE_INPUTS = $(COMPACT_RESULTS)/2_floorplan.odb $(COMPACT_RESULTS)/2_floorplan.sdc $(COMPACT_RELEASE_DEF) $(COMPACT_CONFIGS) \
-                       $(addprefix flow/,compact_pins.tcl outline_def.tcl scan_stitch.tcl global_place.tcl pins.tcl dont_use.tcl)
+                       $(addprefix flow/,compact_pins.tcl outline_def.tcl scan_stitch.tcl global_place.tcl pins.tcl dont_use.tcl) \
+                       $(COMPACT_EXTRA_PLACE_INPUTS)
 COMPACT_CTS_INPUTS   = $(COMPACT_RESULTS)/3_place.odb $(COMPACT_RESULTS)/3_place.sdc $(COMPACT_CTS_CONFIGS) flow/post_cts.tcl \
                        flow/clock_branches.tcl $(wildcard constraints/*.sdc)
 COMPACT_ROUTE_INPUTS = $(COMPACT_RESULTS)/4_cts.odb $(COMPACT_RESULTS)/4_cts.sdc $(COMPACT_CTS_CONFIGS) flow/routing.tcl flow/eco_hold.tcl \
@@ -232,6 +240,14 @@ compact-routed: $(COMPACT_RESULTS)/6_final.odb $(ECO_DESIGN)
 compact-latency-table: $(ECO_DESIGN)
 	python3 -B $(ECO_SRC)/tests/latency_table.py $(COMPACT_SIGNOFF) --design $(ECO_DESIGN) --root . \
 	  -o runs/latency_by_pitch_compact.rst
+
+# Release 1.3's routed DEF and netlist, as run compact_09 and the
+# release build gave them (compact/release_1_3.sha256, written from the
+# working build of that run)
+check-release-1-3: $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/compact/6_final.odb
+	cd $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/compact && sha256sum --strict -c $(DESIGN_HOME)/compact/release_1_3.sha256
+
+.PHONY: check-release-1-3
 
 # The derivative's targets must leave releases 1.0, 1.1 and 1.2 as they
 # were built

@@ -18,6 +18,11 @@ set domains [list clk_pix 0 [expr {$chain_count - $fab_count}] \
 # Flops of each domain
 # ====================================================================
 
+# A layout with spare islands (CE_SPARE_PITCH) keeps its unused spare
+# flops off the chains: their inputs are tied and they drive nothing.
+set spare_pattern [expr {[info exists ::env(CE_SPARE_PITCH)] ? "spare_*_flop_*" : ""}]
+set spares 0
+
 set assigned {}
 set flops {}
 foreach {clock first count} $domains {
@@ -25,6 +30,10 @@ foreach {clock first count} $domains {
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+      continue
+    }
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+      incr spares
       continue
     }
     if {[dict exists $assigned [$inst getName]]} {
@@ -42,6 +51,7 @@ foreach inst [$block getInsts] {
     incr total
   }
 }
+set total [expr {$total - $spares}]
 if {[dict size $assigned] != $total} {
   utl::error FLW 941 "[expr {$total - [dict size $assigned]}] scan flops are on neither clock"
 }
@@ -79,6 +89,9 @@ proc output_net {block iterm name} {
 }
 
 puts "Scan chains"
+if {$spare_pattern ne ""} {
+  puts "  $spares spare flops left off the chains"
+}
 puts [format "  %-6s %-8s %6s  %s" chain clock flops "last flop"]
 foreach {clock first count} $domains {
   set keyed {}
@@ -108,6 +121,13 @@ foreach {clock first count} $domains {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $net
     }
+
+    # With pin cells (CE_PIN_CELLS) the pin's net holds its buffer and
+    # diode alone, and the chain starts at the buffer's output.
+    set pin_cell [$block findInst "pin_cell_scan_in_$chain"]
+    if {[info exists ::env(CE_PIN_CELLS)] && $pin_cell ne "NULL"} {
+      set net [[$pin_cell findITerm X] getNet]
+    }
     foreach inst $members {
       [$inst findITerm SCD] connect $net
       set net [output_net $block [$inst findITerm Q] "scan_chain_${chain}_[llength $members]_[$inst getId]"]
@@ -127,7 +147,10 @@ foreach {clock first count} $domains {
       }
     }
     if {$port_buffer ne ""} {
+      set keep [$port_buffer isDoNotTouch]
+      $port_buffer setDoNotTouch 0
       [$port_buffer findITerm A] connect $net
+      $port_buffer setDoNotTouch $keep
     } else {
       $scan_out disconnect
       $scan_out connect $net

@@ -5,6 +5,7 @@
 # ====================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -193,6 +194,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("include", help="SystemVerilog include to write")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
+    parser.add_argument("--spares", help="name pattern of spare flops, counted apart when in no chain")
     args = parser.parse_args()
 
     outputs = read_outputs(args.models)
@@ -236,9 +238,17 @@ def main():
         clock_name = CLOCKS[clock] if clock >= 0 else "unknown"
         print(f"{chain:>5}  {clock_name:<8} {len(flops):>5}  {'yes' if inverted else 'no':<8}  {problem or ''}")
 
+    # Unused spare flops (--spares) stand outside the chains by design and
+    # are counted apart; a spare that a fix has put on a chain counts as
+    # any chained flop
+    spares = sorted(name for name in scan_flops - set(chained)
+                    if args.spares and fnmatch.fnmatchcase(name, args.spares))
+    scan_flops -= set(spares)
     unchained = sorted(scan_flops - set(chained))
     print(f"{len(scan_flops)} scan flops, {len(chained)} in chains, {len(unchained)} in no chain, "
           f"{len(other_flops)} flops of other cells")
+    if args.spares:
+        print(f"{len(spares)} unused spare flops ({args.spares}) counted apart")
     for name in unchained[:8]:
         print(f"  in no chain: {name}")
     for name in other_flops[:8]:
