@@ -49,15 +49,50 @@ def move_pin(text, pin, distance):
     return text[:start] + edited + text[end:]
 
 
+def pin_block(text, pin, where):
+    start = text.find(f'\n    pin("{pin}") {{\n')
+    end = text.find("\n    }\n", start)
+    if start < 0 or end < 0:
+        sys.exit(f"no pin {pin} in {where}")
+    return start, end + len("\n    }")
+
+
+def put_back_groups(text, pins, donor_path):
+    donor = pathlib.Path(donor_path).read_text()
+    templates = []
+    for pin in pins:
+        start, end = pin_block(donor, pin, donor_path)
+        block = donor[start:end]
+
+        # The donor's tables keep their own grids under new template names
+        for name in sorted(set(re.findall(r"\((template_\d+)\)", block))):
+            definition = re.search(rf"\n  lu_table_template\({name}\) \{{.*?\n  \}}", donor, re.S)
+            if not definition:
+                sys.exit(f"no template {name} in {donor_path}")
+            templates.append(definition.group(0).replace(f"({name})", f"(release_{name})"))
+        block = re.sub(r"\((template_\d+)\)", r"(release_\1)", block)
+
+        start, end = pin_block(text, pin, "the view")
+        text = text[:start] + block + text[end:]
+        print(f"{pin}: {len(re.findall(r'timing_type', block))} timing groups put back from {donor_path}")
+    last = list(re.finditer(r"\n  lu_table_template\(\w+\) \{.*?\n  \}", text, re.S))
+    if not last:
+        sys.exit("the view has no table template")
+    at = last[-1].end()
+    return text[:at] + "".join(templates) + text[at:]
+
+
 def main():
-    kind, name, amount, source, target = sys.argv[1:6]
+    kind, name, value, source, target = sys.argv[1:6]
     text = pathlib.Path(source).read_text()
     if kind == "setup":
-        text = add_to_setup(text, name, float(amount))
+        text = add_to_setup(text, name, float(value))
     elif kind == "move":
-        text = move_pin(text, name, float(amount))
+        text = move_pin(text, name, float(value))
+    elif kind == "groups":
+        text = put_back_groups(text, name.split(","), value)
     else:
-        sys.exit(f"unknown fault {kind}: setup or move")
+        sys.exit(f"unknown fault {kind}: setup, move or groups")
     pathlib.Path(target).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(target).write_text(text)
 

@@ -39,6 +39,19 @@ CORNERS = {
     "fast": (1.32, -40.0),
 }
 
+# Reset pins of the views by mode (Compare engine architecture, section
+# 12.3): recovery and removal against one clock, or no clock check and
+# clear or preset arcs to the outputs that the reset asserts
+RESETS = {
+    "func":  {"rst_fab_n": ("checks", "clk_fab"), "rst_pix_n": ("clear", None)},
+    "shift": {"rst_fab_n": ("checks", "clk_fab"), "rst_pix_n": ("checks", "clk_pix")},
+}
+RESET_CHECKS = {"max": ("recovery", "recovery_rising"), "min": ("removal", "removal_rising")}
+
+# The clear arcs of function mode are timed with test_mode low, as the
+# mode holds it, so that the reset passes its synchronizer
+CLEAR_CASE = {"func": "test_mode 0"}
+
 
 class Unreadable(Exception):
     pass
@@ -395,15 +408,15 @@ def write_wrapper(model, path):
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
-def check_liberty(corner, path, design, def_pins):
+def check_liberty(corner, path, design, def_pins, target):
     model = read_liberty(path)
     voltage, temperature = CORNERS[corner]
     header = model["header"]
     report(model["cell"] == design and abs(model["voltage"] - voltage) < 1e-6
            and abs(model["temperature"] - temperature) < 1e-6
-           and "make views" in header and "flow/views.tcl" in header, "lib",
+           and f"make {target} " in header and "flow/views.tcl" in header, "lib",
            f"{corner}: cell {model['cell']} at {model['voltage']} V and {model['temperature']} C, "
-           f"header naming make views and flow/views.tcl")
+           f"header naming make {target} and flow/views.tcl")
 
     ports = {name for name, pin in def_pins.items() if not pin["special"]}
     differing = sorted(set(model["pins"]) ^ ports)
@@ -497,6 +510,15 @@ def check_timing(corner, arguments, model, def_pins, work):
     ports = {name: pin["direction"] for name, pin in def_pins.items() if not pin["special"]}
     block = {"CHECK_LIBS": arguments.libs[corner], "CHECK_ODB": arguments.odb, "CHECK_SPEF": spef}
 
+    # With a mode, both sides of the port-level timing also report the
+    # resets, which the reset items judge in place of the port items
+    resets = RESETS[arguments.mode] if arguments.mode else {}
+    reset_timing = {}
+    if resets:
+        reset_timing = {"CHECK_RESET_PORTS": " ".join(resets),
+                        "CHECK_CLEAR_PORTS": " ".join(name for name, (role, _) in resets.items() if role == "clear"),
+                        "CHECK_CLEAR_CASE": CLEAR_CASE.get(arguments.mode, "")}
+
     # The block under its whole constraints, then under those that name
     # ports and clocks alone, which are all that the wrapper can carry
     run_timer(arguments.timer, script, work / f"{corner}_block_full.log",
@@ -504,13 +526,15 @@ def check_timing(corner, arguments, model, def_pins, work):
                "CHECK_SLACKS": str(work / f"{corner}_block_full.txt")})
     port_level(work / f"{corner}_written.sdc", work / f"{corner}_ports.sdc")
     run_timer(arguments.timer, script, work / f"{corner}_block.log",
-              {**block, "CHECK_SDC": str(work / f"{corner}_ports.sdc"), "CHECK_SLACKS": str(work / f"{corner}_block.txt")})
+              {**block, "CHECK_SDC": str(work / f"{corner}_ports.sdc"), "CHECK_SLACKS": str(work / f"{corner}_block.txt"),
+               **({**reset_timing, "CHECK_RESETS": str(work / f"{corner}_block_resets.txt")} if resets else {})})
 
     write_wrapper(model, work / "wrapper.v")
     run_timer(arguments.timer, script, work / f"{corner}_model.log",
               {"CHECK_LIBS": arguments.liberty[corner], "CHECK_WRAPPER": str(work / "wrapper.v"),
                "CHECK_TOP": f"{model['cell']}_wrapper", "CHECK_SDC": str(work / f"{corner}_ports.sdc"),
-               "CHECK_SLACKS": str(work / f"{corner}_model.txt")})
+               "CHECK_SLACKS": str(work / f"{corner}_model.txt"),
+               **({**reset_timing, "CHECK_RESETS": str(work / f"{corner}_model_resets.txt")} if resets else {})})
 
     full, latency = read_slacks(work / f"{corner}_block_full.txt", ports)
     bounded, _ = read_slacks(work / f"{corner}_block.txt", ports)
@@ -520,7 +544,7 @@ def check_timing(corner, arguments, model, def_pins, work):
     untimed = []
     worst = {}
     for (port, kind), block_slack in sorted(bounded.items()):
-        if port not in ports:
+        if port not in ports or port in resets:
             continue
         model_slack = modelled[(port, kind)]
         if block_slack is None and model_slack is None:
@@ -552,7 +576,7 @@ def check_timing(corner, arguments, model, def_pins, work):
     # Bounds that end inside the block, which no Liberty arc can hold.
     # The model must be no looser there than the block under them.
     for (port, kind), block_slack in sorted(full.items()):
-        if port not in ports:
+        if port not in ports or port in resets:
             continue
         ported = bounded[(port, kind)]
         if block_slack == ported or (block_slack is not None and ported is not None
@@ -565,12 +589,129 @@ def check_timing(corner, arguments, model, def_pins, work):
                f"{port} {kind} under bounds inside the block: block {block_slack} ns, model {model_slack} ns"
                + (", looser" if looser else ", tighter"))
 
+    if resets:
+        check_resets(corner, resets, model, work)
+
     # Clock insertion, printed for the integrator
     for name, pin in sorted(model["pins"].items()):
         if pin["clock"] and name in latency:
             early, late = tree_latency(pin, "min"), tree_latency(pin, "max")
             note(corner, f"{name} insertion: model {early} to {late} ns, block mean over its registers "
                          f"{latency[name][0]:.5f} to {latency[name][1]:.5f} ns (not judged)")
+
+
+# ====================================================================
+# Reset checks and clear arcs of one mode
+# ====================================================================
+
+def timing_groups(text):
+    groups = []
+    for body in re.findall(r"\n\s*timing\s*\(\s*\)\s*\{(.*?)\n      \}", text, re.S):
+        kind = re.search(r"\btiming_type\s*:\s*(\w+)", body)
+        if not kind:
+            raise Unreadable(f"timing group without a type: {body[:80]}")
+        related = re.search(r'\brelated_pin\s*:\s*"([^"]+)"', body)
+        groups.append((related.group(1) if related else None, kind.group(1)))
+    return groups
+
+
+def read_resets(path):
+    checks = {}
+    clears = {}
+    for line in read_text(path).splitlines():
+        fields = line.split()
+        if len(fields) == 6 and fields[0] == "check":
+            _, port, clock, kind, slack, roles = fields
+            counts = dict(role.split("=") for role in roles.split(","))
+            checks[(port, clock, kind)] = (float(slack), {role: int(count) for role, count in counts.items()})
+        elif len(fields) == 6 and fields[0] == "clear":
+            _, port, output, kind, delay, edge = fields
+            clears[(port, output, kind)] = (float(delay), edge)
+        else:
+            raise Unreadable(f"{path}: line not read: {line}")
+    return checks, clears
+
+
+def listed(counts):
+    return ", ".join(f"{role} {count}" for role, count in sorted(counts.items()))
+
+
+def check_resets(corner, resets, model, work):
+    block_checks, block_clears = read_resets(work / f"{corner}_block_resets.txt")
+    model_checks, model_clears = read_resets(work / f"{corner}_model_resets.txt")
+
+    for reset, (role, clock) in resets.items():
+        if reset not in model["pins"]:
+            raise Unreadable(f"the Liberty has no pin {reset}")
+        groups = timing_groups(model["pins"][reset]["text"])
+        carried = sorted((key, value) for key, value in model_checks.items() if key[0] == reset)
+
+        if role == "checks":
+            wanted = {(clock, "recovery_rising"), (clock, "removal_rising")}
+            others = sorted({f"{kind} against {related}" for related, kind in groups if (related, kind) not in wanted})
+            report(set(groups) >= wanted and not others, corner,
+                   f"{reset} Liberty groups: recovery_rising and removal_rising against {clock} alone"
+                   + (f", also {', '.join(others)}" if others else "")
+                   + ("" if set(groups) >= wanted else ", missing one of them"))
+
+            for kind, (name, _) in RESET_CHECKS.items():
+                block = block_checks.get((reset, clock, kind))
+                carried_here = model_checks.get((reset, clock, kind))
+                if block is None:
+                    report(False, corner, f"{reset} {name} against {clock}: the block has no check")
+                    continue
+                if carried_here is None:
+                    report(False, corner, f"{reset} {name} against {clock}: block {block[0]:.4f} ns, the model has no check")
+                    continue
+                difference = abs(carried_here[0] - block[0]) * 1000.0
+                roles = set(carried_here[1]) - {name}
+                report(difference <= TOLERANCE_PS and not roles, corner,
+                       f"{reset} {name} against {clock}: block {block[0]:.4f} ns over {sum(block[1].values())} endpoints "
+                       f"({listed(block[1])}), model {carried_here[0]:.4f} ns ({listed(carried_here[1])}), "
+                       f"difference {difference:.2f} ps")
+
+            stray = [f"{key[2]} against {key[1]} ({listed(value[1])})" for key, value in carried if key[1] != clock]
+            report(not stray, corner, f"{reset}: no check in the model against another clock"
+                   + (f": {', '.join(stray)}" if stray else ""))
+        else:
+            report(not groups and not carried, corner,
+                   f"{reset}: no clock check in the Liberty or the model"
+                   + (f": Liberty has {', '.join(f'{kind} against {related}' for related, kind in groups)}" if groups else "")
+                   + (f"; model times {', '.join(f'{key[2]} against {key[1]}' for key, _ in carried)}" if carried else ""))
+
+            # Clear and preset arcs, output by output
+            lib_outputs = {}
+            for name, pin in model["pins"].items():
+                for related, kind in timing_groups(pin["text"]):
+                    if related == reset:
+                        lib_outputs.setdefault(name, set()).add(kind)
+            block_outputs = {output for port, output, _ in block_clears if port == reset}
+            model_outputs = {output for port, output, _ in model_clears if port == reset}
+            report(block_outputs and block_outputs == set(lib_outputs) == model_outputs, corner,
+                   f"{reset} clear arcs to {', '.join(sorted(lib_outputs)) or 'no output'}, "
+                   f"block clears {', '.join(sorted(block_outputs)) or 'no output'}"
+                   + ("" if set(lib_outputs) == model_outputs else
+                      f", timed through the model to {', '.join(sorted(model_outputs)) or 'no output'}"))
+            for output in sorted(block_outputs & model_outputs):
+                problems = []
+                figures = []
+                for kind in ("max", "min"):
+                    delay, edge = block_clears[(reset, output, kind)]
+                    carried_delay, carried_edge = model_clears[(reset, output, kind)]
+                    difference = abs(carried_delay - delay) * 1000.0
+                    figures.append(f"{kind} block {delay:.4f} ns, model {carried_delay:.4f} ns")
+                    if difference > TOLERANCE_PS or carried_edge != edge:
+                        problems.append(f"{kind}: {difference:.2f} ps apart, output {edge} in the block, {carried_edge} in the model")
+                wanted = "clear" if block_clears[(reset, output, "max")][1] == "fall" else "preset"
+                if lib_outputs.get(output) != {wanted}:
+                    problems.append(f"Liberty types {', '.join(sorted(lib_outputs.get(output, ())))}, block needs {wanted}")
+                report(not problems, corner, f"{reset} {wanted} arc to {output}: {'; '.join(figures)}", problems)
+
+        # Checks of the block that the view leaves out by design
+        for (port, other, kind), (slack, counts) in sorted(block_checks.items()):
+            if port == reset and (role != "checks" or other != clock):
+                note(corner, f"{reset} {kind} against {other} in the block, {slack:.4f} ns over "
+                             f"{sum(counts.values())} endpoints ({listed(counts)}), not in the view")
 
 
 # ====================================================================
@@ -597,6 +738,8 @@ def main():
     parser.add_argument("--constraints", required=True, help="constraints that the views were written from")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl timing session")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--mode", choices=sorted(RESETS), help="judge the reset pins as the views of this mode carry them")
+    parser.add_argument("--target", default="views", help="make target that the headers name")
     for option in ("liberty", "spef", "sdc", "libs"):
         parser.add_argument(f"--{option}", action="append", metavar="CORNER=VALUE")
     arguments = parser.parse_args()
@@ -613,7 +756,7 @@ def main():
         design, units, die, def_pins = read_def(arguments.def_file)
         check_lef(arguments.lef, design, units, die, def_pins)
         for corner in CORNERS:
-            model = check_liberty(corner, arguments.liberty[corner], design, def_pins)
+            model = check_liberty(corner, arguments.liberty[corner], design, def_pins, arguments.target)
             check_sdc(corner, arguments.sdc[corner], model, def_pins)
             check_timing(corner, arguments, model, def_pins, work)
     except Unreadable as problem:

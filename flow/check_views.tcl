@@ -77,3 +77,59 @@ if {![info exists ::env(CHECK_WRAPPER)]} {
 }
 
 close $out
+
+# ====================================================================
+# Reset checks and clear arcs
+# ====================================================================
+
+# Worst slack of each reset's checks by clock, with the count of each
+# kind of check, and then the delay from each reset's falling edge to
+# the outputs that it clears, in the mode that CHECK_CLEAR_CASE holds
+if {[info exists ::env(CHECK_RESETS)]} {
+  set resets [open $::env(CHECK_RESETS) w]
+
+  foreach reset $::env(CHECK_RESET_PORTS) {
+    foreach kind {max min} {
+      set worst {}
+      set counts {}
+      foreach end [find_timing_paths -from [get_ports $reset] -path_delay $kind \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        set clock [get_name [get_property $end endpoint_clock]]
+        set slack [get_property $end slack]
+        dict incr counts "$clock [$end check_role]"
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+          dict set worst $clock $slack
+        }
+      }
+      dict for {clock slack} $worst {
+        set roles {}
+        dict for {key count} $counts {
+          if {[lindex $key 0] eq $clock} {
+            lappend roles [lindex $key 1]=$count
+          }
+        }
+        puts $resets "check $reset $clock $kind $slack [join $roles ,]"
+      }
+    }
+  }
+
+  if {$::env(CHECK_CLEAR_PORTS) ne ""} {
+    if {$::env(CHECK_CLEAR_CASE) ne ""} {
+      set_case_analysis [lindex $::env(CHECK_CLEAR_CASE) 1] [get_ports [lindex $::env(CHECK_CLEAR_CASE) 0]]
+    }
+    set ::sta_preset_clear_arcs_enabled 1
+    foreach reset $::env(CHECK_CLEAR_PORTS) {
+      foreach kind {max min} {
+        foreach end [find_timing_paths -fall_from [get_ports $reset] -to [all_outputs] -path_delay $kind \
+                       -group_path_count 10000 -endpoint_path_count 1] {
+          set points [get_property $end points]
+          set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          set edge [expr {[$end end_transition] eq "v" ? "fall" : "rise"}]
+          puts $resets "clear $reset [get_full_name [get_property $end endpoint]] $kind $delay $edge"
+        }
+      }
+    }
+  }
+
+  close $resets
+}

@@ -13,6 +13,25 @@ read_db $::env(VIEW_ODB)
 set corner $::env(VIEW_CORNER)
 set stem   $::env(VIEW_DIR)/$::env(DESIGN_NAME)
 
+# A view of one mode (VIEW_MODE) carries the mode in its file and
+# library names, and only its constraints and timing model are written.
+# VIEW_TARGET names the make target in the headers.
+set mode ""
+set view $stem
+set library $::env(DESIGN_NAME)_$corner
+set in_mode ""
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  set mode $::env(VIEW_MODE)
+  set view $stem\_$mode
+  set library $::env(DESIGN_NAME)_$mode\_$corner
+  set in_mode " in [dict get {func function shift shift} $mode] mode"
+}
+set target views
+if {[info exists ::env(VIEW_TARGET)]} {
+  set target $::env(VIEW_TARGET)
+}
+set reset_arcs [expr {[info exists ::env(VIEW_RESET_ARCS)] && $::env(VIEW_RESET_ARCS) eq "1"}]
+
 set conditions [dict create \
   slow "slow corner (1.08 V, 125 C, max RC)" \
   fast "fast corner (1.32 V, -40 C, min RC)"]
@@ -41,7 +60,7 @@ proc write_with_header {raw final header} {
 
 # Every layer in use is blocked over the whole die, which leaves the
 # chip TopMetal2 alone above the block.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq ""} {
   write_abstract_lef -bloat_occupied_layers $stem.lef.raw
   write_with_header $stem.lef.raw $stem.lef [join [list \
     "# [file tail $stem].lef" \
@@ -68,13 +87,13 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $stem\_$corner.spef
 
-write_sdc -digits 6 $stem\_$corner.sdc.raw
-write_with_header $stem\_$corner.sdc.raw $stem\_$corner.sdc [join [list \
-  "# [file tail $stem]_$corner.sdc" \
-  "# Constraints of the routed compare engine as the timer holds them" \
+write_sdc -digits 6 $view\_$corner.sdc.raw
+write_with_header $view\_$corner.sdc.raw $view\_$corner.sdc [join [list \
+  "# [file tail $view]_$corner.sdc" \
+  "# Constraints of the routed compare engine$in_mode as the timer holds them" \
   "# at the [dict get $conditions $corner]" \
   "#" \
-  "# Generated from the routed layout by make views (flow/views.tcl)."] \n]
+  "# Generated from the routed layout by make $target (flow/views.tcl)."] \n]
 
 # ====================================================================
 # Timing model
@@ -83,13 +102,20 @@ write_with_header $stem\_$corner.sdc.raw $stem\_$corner.sdc [join [list \
 # The model leaves out exceptions with -through or -to. rst_pix_n, whose
 # bounds end at its synchronizers, is therefore tighter in the model
 # than in the block.
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $stem\_$corner.lib.raw
-write_with_header $stem\_$corner.lib.raw $stem\_$corner.lib [join [list \
-  "/* [file tail $stem]_$corner.lib" \
-  "   Timing model of the routed compare engine at the" \
+write_timing_model -library_name $library $view\_$corner.lib.raw
+report_checks -path_delay min_max -format end -group_path_count 1
+
+# The reset pins' groups are rewritten after the model, because the
+# model times every reset as data against every clock that it reaches
+if {$reset_arcs} {
+  set model $view\_$corner.lib.raw
+  source [file join [file dirname [info script]] reset_arcs.tcl]
+}
+
+write_with_header $view\_$corner.lib.raw $view\_$corner.lib [join [list \
+  "/* [file tail $view]_$corner.lib" \
+  "   Timing model of the routed compare engine$in_mode at the" \
   "   [dict get $conditions $corner]" \
   "" \
-  "   Generated from the routed layout by make views (flow/views.tcl)." \
+  "   Generated from the routed layout by make $target (flow/views.tcl)." \
   "   Do not edit: sign-off compares it with a fresh build. */"] \n]
-
-report_checks -path_delay min_max -format end -group_path_count 1
