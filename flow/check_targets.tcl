@@ -16,7 +16,14 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# A layout may be judged on some items alone (CHECK_ONLY), such as the
+# routed one, whose flops the tree and repair have moved since the chain
+# links were judged; the others are listed as skipped
 proc result {name ok detail} {
+  if {[info exists ::env(CHECK_ONLY)] && $name ni $::env(CHECK_ONLY)} {
+    puts [format "%-4s %-22s %s (not judged on this layout)" SKIP $name $detail]
+    return
+  }
   puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
   if {!$ok} {
     incr ::failures
@@ -331,8 +338,17 @@ check pin-sides {
 # Scan chains
 # ====================================================================
 
-# Clock root of a net, through clock gates and buffers
+# Clock root of a net, through clock gates and buffers. Each net's root
+# is kept, because a placed layout with pin cells has one clock net of
+# every flop in the domain, and finding its driver once a flop is slow.
 proc clock_root {net} {
+  if {![info exists ::clock_roots($net)]} {
+    set ::clock_roots($net) [clock_root_walk $net]
+  }
+  return $::clock_roots($net)
+}
+
+proc clock_root_walk {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -399,10 +415,18 @@ proc chain_step {net chain} {
 }
 
 check chains {
+  # The spare islands' flops stay off the chains, so they are counted
+  # apart from the functional flops
+  set spares_apart [info exists ::env(CE_SPARE_ISLANDS)]
   set flops {}
+  set spare_flops {}
   foreach inst $cells {
     if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
-      dict set flops [$inst getName] 0
+      if {$spares_apart && [regexp {^spare_\d+_flop_\d+$} [$inst getName]]} {
+        dict set spare_flops [$inst getName] 0
+      } else {
+        dict set flops [$inst getName] 0
+      }
     }
   }
   set other_flops 0
@@ -438,6 +462,16 @@ check chains {
       if {$kind eq "none"} {
         lappend problems "chain $chain breaks after $length flops"
         break
+      }
+      if {[dict exists $spare_flops [$flop getName]]} {
+        lappend problems "chain $chain takes the spare flop [$flop getName]"
+        dict set spare_flops [$flop getName] 1
+        set net [[$flop findITerm Q] getNet]
+        if {$net eq "NULL"} {
+          lappend problems "chain $chain ends open at [$flop getName]"
+          break
+        }
+        continue
       }
       if {[dict get $flops [$flop getName]]} {
         lappend problems "chain $chain meets [$flop getName] twice"
@@ -478,8 +512,16 @@ check chains {
       incr missed
     }
   }
+  set spares ""
+  if {$spares_apart} {
+    set chained 0
+    dict for {name seen} $spare_flops {
+      incr chained $seen
+    }
+    set spares "spare flops counted apart [dict size $spare_flops], on a chain $chained; "
+  }
   result chains [expr {[llength $problems] == 0 && $missed == 0 && $other_flops == 0 && [llength $lengths] == $::env(CE_SCAN_CHAINS)}] \
-    "[dict size $flops] scan flops, $missed outside a chain, $other_flops other flops; chain:clock:flops:mean link $lengths; [lrange $problems 0 3]"
+    "[dict size $flops] scan flops, $missed outside a chain, $other_flops other flops; chain:clock:flops:mean link $lengths; $spares[lrange $problems 0 3]"
 }
 
 # ====================================================================
@@ -499,9 +541,15 @@ check routing-layers {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [odb::dbWire_getShapes $wire] {
-        if {[$shape getTechLayer] eq $top} {
-          incr on_top
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      set path  [odb::dbWirePath]
+      set shape [odb::dbWirePathShape]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+          if {[odb::dbWirePathShape_layer_get $shape] eq $top} {
+            incr on_top
+          }
         }
       }
     }
@@ -520,6 +568,653 @@ check routing-layers {
   set range "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
   result routing-layers [expr {$on_top == 0 && $supply_layers eq {TopMetal1} && $range eq "Metal2-TopMetal1"}] \
     "signal layers $range, supply pins on $supply_layers, shapes on TopMetal2: $on_top"
+}
+
+# ====================================================================
+# Pin cells
+# ====================================================================
+
+proc clean_name {name} {
+  return [string map {[ _ ] ""} $name]
+}
+
+proc pin_side {bterm} {
+  set box [$bterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [expr {$x < 1.0 ? "west" : $x > $::die_x1 - 1.0 ? "east" : $y < 1.0 ? "south" : $y > $::die_y1 - 1.0 ? "north" : "inside"}]
+}
+
+proc is_fixed {inst} {
+  return [expr {[$inst getPlacementStatus] in {FIXED FIRM LOCKED}}]
+}
+
+# Long lists go to the log, one offender a line, after a few in the
+# result line
+proc offenders {name list} {
+  foreach item $list {
+    puts "  $name: $item"
+  }
+  return "[llength $list] [lrange $list 0 5]"
+}
+
+if {[info exists ::env(CE_PIN_CELLS)]} {
+  set signal_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend signal_ports $bterm
+    }
+  }
+}
+
+# An input pin's net holds the pin, its buffer and its diode, and an
+# output pin's net the pin and its driver, a buffer or a register
+if {[info exists ::env(CE_PIN_CELLS)]} {
+  check pin-nets {
+    set input_cell  [expr {[info exists ::env(CE_PIN_INPUT_CELL)] ? $::env(CE_PIN_INPUT_CELL) : "sg13g2_buf_1"}]
+    set output_cell [expr {[info exists ::env(CE_PIN_OUTPUT_CELL)] ? $::env(CE_PIN_OUTPUT_CELL) : "sg13g2_buf_2"}]
+    set wrong {}
+    set inputs 0
+    set outputs 0
+    set by_register 0
+    foreach bterm $signal_ports {
+      set name  [$bterm getName]
+      set clean [clean_name $name]
+      set net   [$bterm getNet]
+      if {$net eq "NULL"} {
+        lappend wrong "$name unconnected"
+        continue
+      }
+      if {[llength [$net getBTerms]] != 1} {
+        lappend wrong "$name shares its net with another pin"
+      }
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set pins [lsort $pins]
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr inputs
+        if {$pins ne [lsort [list pin_cell_$clean/A pin_diode_$clean/A]]} {
+          lappend wrong "$name holds $pins"
+          continue
+        }
+        set buffer [$block findInst pin_cell_$clean]
+        set diode  [$block findInst pin_diode_$clean]
+        set master [[$buffer getMaster] getName]
+        # The clock pins drive the roots of the trees and may take a
+        # larger buffer
+        if {$name in {clk_pix clk_fab} ? ![string match sg13g2_buf_* $master] : $master ne $input_cell} {
+          lappend wrong "$name buffer $master"
+        }
+        if {[[$diode getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend wrong "$name diode [[$diode getMaster] getName]"
+        }
+        foreach inst [list $buffer $diode] {
+          if {![is_fixed $inst]} {
+            lappend wrong "[$inst getName] [$inst getPlacementStatus]"
+          }
+        }
+      } else {
+        incr outputs
+        if {[llength $pins] != 1} {
+          lappend wrong "$name holds $pins"
+          continue
+        }
+        set driver [lindex [$net getITerms] 0]
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$driver getMTerm] getName]
+        if {[$inst getName] eq "pin_cell_$clean" && $pin eq "X" && $master eq $output_cell} {
+          if {![is_fixed $inst]} {
+            lappend wrong "[$inst getName] [$inst getPlacementStatus]"
+          }
+        } elseif {[string match sg13g2_*df* $master] && $pin eq "Q"} {
+          incr by_register
+        } else {
+          lappend wrong "$name driven by [lindex $pins 0] ($master)"
+        }
+      }
+    }
+    result pin-nets [expr {[llength $wrong] == 0 && $inputs + $outputs > 0}] \
+      "$inputs inputs with buffer ($input_cell) and diode alone, $outputs outputs with one driver ($output_cell or a register, $by_register by a register); wrong: [offenders pin-nets $wrong]"
+  }
+}
+
+# Wire length from a pin to its cell: the routed length of the pin net
+# on a routed layout, else the Manhattan distance from the pin's centre
+# to the cell's pin
+proc routed_length {wire} {
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set length 0
+  while {[$paths getNextPath $path]} {
+    set point [odb::dbWirePath_point_get $path]
+    set x [$point getX]
+    set y [$point getY]
+    while {[$paths getNextShape $shape]} {
+      set point [odb::dbWirePathShape_point_get $shape]
+      if {![[odb::dbWirePathShape_shape_get $shape] isVia]} {
+        incr length [expr {abs([$point getX] - $x) + abs([$point getY] - $y)}]
+      }
+      set x [$point getX]
+      set y [$point getY]
+    }
+  }
+  return [um $length]
+}
+
+if {[info exists ::env(CE_PIN_CELLS)]} {
+  check pin-distance {
+    set wired 0
+    foreach net [$block getNets] {
+      if {[$net getWire] ne "NULL"} {
+        incr wired
+      }
+    }
+    set routed [expr {$wired > 0}]
+    set measure [expr {$routed ? "routed length of the pin net" : "Manhattan distance from the pin's centre to the cell's pin, as placed"}]
+
+    # Longer stated figures, as port=figure, by the port's name or its
+    # name without brackets
+    set long {}
+    set stale {}
+    if {[info exists ::env(CE_PIN_DISTANCE_LONG)]} {
+      foreach entry [regexp -all -inline {[^\s,]+} $::env(CE_PIN_DISTANCE_LONG)] {
+        if {![regexp {^(.+)=([0-9.]+)$} $entry -> port figure]} {
+          error "unparsed entry $entry in CE_PIN_DISTANCE_LONG"
+        }
+        dict set long [clean_name $port] $figure
+        dict set stale [clean_name $port] 1
+      }
+    }
+
+    set table_name [expr {[info exists ::env(CE_PIN_DISTANCE_TABLE)] ? $::env(CE_PIN_DISTANCE_TABLE) \
+                        : [info exists ::env(CHECK_LOG)] ? [file join [file dirname $::env(CHECK_LOG)] pin_distances.txt] : ""}]
+    if {$table_name eq ""} {
+      error "neither CE_PIN_DISTANCE_TABLE nor CHECK_LOG names a place for the table"
+    }
+    set table [open $table_name w]
+    puts $table [format "# %s\n# %-22s %-6s %-30s %9s %7s %s" $measure port side cell figure limit verdict]
+
+    set wrong {}
+    set sides {}
+    foreach bterm $signal_ports {
+      set name  [$bterm getName]
+      set clean [clean_name $name]
+      set side  [pin_side $bterm]
+      set limit_name CE_PIN_DISTANCE_[string toupper $side]
+      set limit [expr {[info exists ::env($limit_name)] ? $::env($limit_name) : $::env(CE_PIN_DISTANCE)}]
+      if {[dict exists $long $clean]} {
+        set limit [dict get $long $clean]
+        dict unset stale $clean
+      }
+      set net [$bterm getNet]
+      set cell_pin ""
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$bterm getIoType] eq "INPUT" ? [$inst getName] eq "pin_cell_$clean" : [$iterm isOutputSignal]} {
+            set cell_pin $iterm
+          }
+        }
+      }
+      if {$cell_pin eq ""} {
+        lappend wrong "$name without its cell"
+        puts $table [format "  %-22s %-6s %-30s %9s %7.1f FAIL" $name $side - - $limit]
+        continue
+      }
+      set cell "[[$cell_pin getInst] getName]/[[$cell_pin getMTerm] getName]"
+      if {$routed} {
+        if {[$net getWire] eq "NULL"} {
+          lappend wrong "$name unrouted"
+          puts $table [format "  %-22s %-6s %-30s %9s %7.1f FAIL" $name $side $cell unrouted $limit]
+          continue
+        }
+        set figure [routed_length [$net getWire]]
+      } else {
+        set box [$bterm getBBox]
+        lassign [$cell_pin getAvgXY] found x y
+        if {!$found} {
+          set cell_box [[$cell_pin getInst] getBBox]
+          set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+          set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        }
+        set figure [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+      }
+      set ok [expr {$figure <= $limit}]
+      if {!$ok} {
+        lappend wrong [format "%s %.1f > %s" $name $figure $limit]
+      }
+      dict lappend sides $side [list $figure $name]
+      puts $table [format "  %-22s %-6s %-30s %9.1f %7.1f %s" $name $side $cell $figure $limit [expr {$ok ? "PASS" : "FAIL"}]]
+    }
+    close $table
+    foreach port [dict keys $stale] {
+      lappend wrong "CE_PIN_DISTANCE_LONG names no pin $port"
+    }
+
+    set lines {}
+    foreach side [lsort [dict keys $sides]] {
+      set values [lsort -real -index 0 -decreasing [dict get $sides $side]]
+      set total 0.0
+      foreach value $values {
+        set total [expr {$total + [lindex $value 0]}]
+      }
+      set limit_name CE_PIN_DISTANCE_[string toupper $side]
+      lappend lines [format "%s %d pins worst %.1f (%s) mean %.1f limit %s" $side [llength $values] \
+        {*}[lindex $values 0] [expr {$total / [llength $values]}] \
+        [expr {[info exists ::env($limit_name)] ? $::env($limit_name) : $::env(CE_PIN_DISTANCE)}]]
+    }
+    result pin-distance [expr {[llength $wrong] == 0 && [dict size $sides] > 0}] \
+      "$measure, um: [join $lines {, }]; [dict size $long] longer stated figures; over: [offenders pin-distance $wrong]; table $table_name"
+  }
+}
+
+# Cell area over free row area in the rows within 50 um of the south
+# pins, between the pins' x extent and from the core's edge up
+if {[info exists ::env(CE_PIN_CELLS)]} {
+  check south-density {
+    set xs {}
+    set ys {}
+    foreach bterm $signal_ports {
+      if {[pin_side $bterm] eq "south"} {
+        set box [$bterm getBBox]
+        lappend xs [um [$box xMin]] [um [$box xMax]]
+        lappend ys [um [$box yMax]]
+      }
+    }
+    if {[llength $xs] == 0} {
+      error "no south pin"
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [um [$core yMin]]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + 50.0}]
+
+    set obstacles {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      lappend obstacles [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    foreach inst $macros {
+      lappend obstacles [box_of $inst]
+    }
+    set free 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set rx0 [expr {max($x0, [um [$box xMin]])}]
+      set rx1 [expr {min($x1, [um [$box xMax]])}]
+      set ry0 [expr {max($y0, [um [$box yMin]])}]
+      set ry1 [expr {min($y1, [um [$box yMax]])}]
+      if {$rx1 <= $rx0 || $ry1 <= $ry0} {
+        continue
+      }
+      set spans {}
+      foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$ox0 < $rx1 && $ox1 > $rx0 && $oy0 < $ry1 && $oy1 > $ry0} {
+          lappend spans [list [expr {max($ox0, $rx0)}] [expr {min($ox1, $rx1)}]]
+        }
+      }
+      set width [expr {$rx1 - $rx0}]
+      set end $rx0
+      foreach span [lsort -real -index 0 $spans] {
+        lassign $span sx0 sx1
+        set sx0 [expr {max($sx0, $end)}]
+        if {$sx1 > $sx0} {
+          set width [expr {$width - ($sx1 - $sx0)}]
+          set end $sx1
+        }
+      }
+      set free [expr {$free + $width * ($ry1 - $ry0)}]
+    }
+    if {$free <= 0.0} {
+      error [format "no free row area in x %.1f to %.1f, y %.1f to %.1f um" $x0 $x1 $y0 $y1]
+    }
+
+    set area 0.0
+    set pin_area 0.0
+    foreach inst $cells {
+      lassign [box_of $inst] cx0 cy0 cx1 cy1
+      set dx [expr {min($cx1, $x1) - max($cx0, $x0)}]
+      set dy [expr {min($cy1, $y1) - max($cy0, $y0)}]
+      if {$dx > 0 && $dy > 0} {
+        set area [expr {$area + $dx * $dy}]
+        if {[string match pin_* [$inst getName]]} {
+          set pin_area [expr {$pin_area + $dx * $dy}]
+        }
+      }
+    }
+    set density [expr {$area / $free}]
+    set ceiling $::env(CE_SOUTH_PIN_DENSITY_MAX)
+    result south-density [expr {$density <= $ceiling}] \
+      [format "rows in x %.1f to %.1f, y %.1f to %.1f um: free %.0f um2, cells %.0f um2 (pin cells and diodes %.0f), density %.3f (at most %.2f)" \
+         $x0 $x1 $y0 $y1 $free $area $pin_area $density $ceiling]
+  }
+}
+
+# ====================================================================
+# Spare islands
+# ====================================================================
+
+# Kinds of an island: master and count
+set spare_kinds {
+  inv   {sg13g2_inv_2    2}
+  buf   {sg13g2_buf_2    1}
+  nand  {sg13g2_nand2_2  2}
+  nor   {sg13g2_nor2_2   2}
+  aoi   {sg13g2_a21oi_1  1}
+  oai   {sg13g2_o21ai_1  1}
+  mux   {sg13g2_mux2_1   1}
+  xor   {sg13g2_xor2_1   1}
+  flop  {sg13g2_sdfrbp_1 2}
+  tielo {sg13g2_tielo    4}
+  tiehi {sg13g2_tiehi    1}
+}
+
+if {[info exists ::env(CE_SPARE_ISLANDS)]} {
+  set islands {}
+  set misnamed {}
+  foreach inst $cells {
+    set name [$inst getName]
+    if {[regexp {^spare_(\d\d)_([a-z]+)_(\d+)$} $name -> island kind]} {
+      dict lappend islands $island [list $kind $inst]
+    } elseif {[string match spare_* $name]} {
+      lappend misnamed $name
+    }
+  }
+  set islands [lsort -stride 2 -index 0 $islands]
+
+  proc island_box {members} {
+    set boxes {}
+    foreach member $members {
+      lappend boxes [box_of [lindex $member 1]]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    return [list $x0 $y0 $x1 $y1]
+  }
+
+  proc no_islands {} {
+    if {[dict size $::islands] == 0} {
+      error "no spare island (spare_NN_KIND_K) in the layout"
+    }
+  }
+}
+
+# Islands against the planned count, their kinds, counts and masters
+if {[info exists ::env(CE_SPARE_ISLANDS)]} {
+  check spare-islands {
+    set planned $::env(CE_SPARE_ISLANDS)
+    set wrong $misnamed
+    set loose {}
+    dict for {island members} $islands {
+      set counts {}
+      foreach member $members {
+        lassign $member kind inst
+        dict incr counts $kind
+        if {![dict exists $spare_kinds $kind]} {
+          lappend wrong "[$inst getName] of no kind"
+        } elseif {[[$inst getMaster] getName] ne [lindex [dict get $spare_kinds $kind] 0]} {
+          lappend wrong "[$inst getName] is [[$inst getMaster] getName]"
+        }
+        if {![is_fixed $inst]} {
+          lappend loose "[$inst getName] [$inst getPlacementStatus]"
+        }
+      }
+      dict for {kind expected} $spare_kinds {
+        set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$count != [lindex $expected 1]} {
+          lappend wrong "island $island has $count $kind"
+        }
+      }
+    }
+    set count [dict size $islands]
+    result spare-islands [expr {$count > 0 && abs($count - $planned) <= 0.2 * $planned && [llength $wrong] == 0 && [llength $loose] == 0}] \
+      "$count islands, planned about $planned (within 20%); kinds or counts wrong: [offenders spare-islands $wrong]; not fixed: [offenders spare-islands $loose]"
+  }
+}
+
+# Every input of a spare cell on a tie net of its own island, the
+# flops' resets high and the rest low, at most 8 pins a tie net. The
+# flops' clocks are the next item's.
+if {[info exists ::env(CE_SPARE_ISLANDS)]} {
+  check spare-ties {
+    no_islands
+    set wrong {}
+    set tied 0
+    set tie_nets 0
+    set most 0
+    dict for {island members} $islands {
+      foreach member $members {
+        lassign $member kind inst
+        if {$kind in {tielo tiehi}} {
+          set output [$inst findITerm [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}]]
+          set net [$output getNet]
+          if {$net eq "NULL"} {
+            continue
+          }
+          incr tie_nets
+          set loads 0
+          foreach iterm [$net getITerms] {
+            if {$iterm eq $output} {
+              continue
+            }
+            incr loads
+            if {![string match spare_${island}_* [[$iterm getInst] getName]]} {
+              lappend wrong "[$net getName] reaches [[$iterm getInst] getName]"
+            }
+          }
+          if {[llength [$net getBTerms]]} {
+            lappend wrong "[$net getName] reaches a pin"
+          }
+          set most [expr {max($most, $loads)}]
+          if {$loads > 8} {
+            lappend wrong "[$net getName] has $loads pins"
+          }
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set pin [[$iterm getMTerm] getName]
+          if {$kind eq "flop" && $pin eq "CLK"} {
+            continue
+          }
+          set tie [expr {$kind eq "flop" && $pin eq "RESET_B" ? "tiehi" : "tielo"}]
+          set net [$iterm getNet]
+          set driver ""
+          if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal]} {
+                set driver [[$other getInst] getName]
+              }
+            }
+          }
+          if {[regexp "^spare_${island}_${tie}_\\d+$" $driver]} {
+            incr tied
+          } else {
+            lappend wrong "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $tie"
+          }
+        }
+      }
+    }
+    result spare-ties [expr {[llength $wrong] == 0}] \
+      "$tied spare inputs on their island's tie nets, $tie_nets tie nets, at most $most pins on one (limit 8); wrong: [offenders spare-ties $wrong]"
+  }
+}
+
+# A spare flop is clocked from a tree, so that its D input is a timed
+# endpoint, and drives nothing
+if {[info exists ::env(CE_SPARE_ISLANDS)]} {
+  check spare-clocks {
+    no_islands
+    set wrong {}
+    set domains {}
+    dict for {island members} $islands {
+      foreach member $members {
+        lassign $member kind inst
+        if {$kind ne "flop"} {
+          continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set root [expr {$net eq "NULL" ? "" : [clock_root $net]}]
+        if {$root ni {clk_pix clk_fab}} {
+          lappend wrong "[$inst getName]/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        } else {
+          dict incr domains $root
+        }
+        foreach pin {Q Q_N} {
+          set output [$inst findITerm $pin]
+          set net [$output getNet]
+          if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            lappend wrong "[$inst getName]/$pin drives [$net getName]"
+          }
+        }
+      }
+    }
+    result spare-clocks [expr {[llength $wrong] == 0 && [dict size $domains] > 0}] \
+      "spare flops by clock: $domains; tied, floating, off a tree or driving: [offenders spare-clocks $wrong]"
+  }
+}
+
+# No island cell on a placement blockage, a macro or the candidate FIFO
+# region
+if {[info exists ::env(CE_SPARE_ISLANDS)]} {
+  check spare-keep-outs {
+    no_islands
+    set fifo {}
+    set record [open $::env(CHECK_REGIONS)]
+    while {[gets $record line] >= 0} {
+      if {[lindex $line 0] eq "fifo" && [llength $line] == 5} {
+        set fifo [lrange $line 1 4]
+      }
+    }
+    close $record
+    if {[llength $fifo] == 0} {
+      error "no fifo region in $::env(CHECK_REGIONS)"
+    }
+    set keep_outs [list [list fifo {*}$fifo]]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      lappend keep_outs [list blockage [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    foreach inst $macros {
+      lappend keep_outs [list [string map {\\ {}} [$inst getName]] {*}[box_of $inst]]
+    }
+    set inside {}
+    dict for {island members} $islands {
+      foreach member $members {
+        set inst [lindex $member 1]
+        lassign [box_of $inst] cx0 cy0 cx1 cy1
+        foreach keep_out $keep_outs {
+          lassign $keep_out name kx0 ky0 kx1 ky1
+          if {$cx0 < $kx1 - 0.001 && $kx0 + 0.001 < $cx1 && $cy0 < $ky1 - 0.001 && $ky0 + 0.001 < $cy1} {
+            lappend inside "[$inst getName] in $name"
+          }
+        }
+      }
+    }
+    result spare-keep-outs [expr {[llength $inside] == 0}] \
+      "[expr {[llength $keep_outs] - 1 - [llength $macros]}] blockages, [llength $macros] macros, fifo region $fifo; island cells inside: [offenders spare-keep-outs $inside]"
+  }
+}
+
+# Worst Manhattan distance from a standard-cell site to the nearest
+# island box, sampled along the rows
+proc farthest_site {rows islands obstacles step} {
+  set worst -1.0
+  set worst_at {}
+  set samples 0
+  set sampled {}
+  set last_y -1e9
+  foreach y [lsort -real -unique [lmap row $rows {lindex $row 1}]] {
+    if {$y - $last_y >= $step} {
+      dict set sampled $y 1
+      set last_y $y
+    }
+  }
+  foreach row $rows {
+    lassign $row rx0 ry rx1
+    if {![dict exists $sampled $ry]} {
+      continue
+    }
+    set blocked {}
+    foreach obstacle $obstacles {
+      lassign $obstacle ox0 oy0 ox1 oy1
+      if {$oy0 <= $ry && $oy1 > $ry} {
+        lappend blocked $ox0 $ox1
+      }
+    }
+    set spans {}
+    foreach island $islands {
+      lassign $island ix0 iy0 ix1 iy1
+      lappend spans $ix0 $ix1 [expr {max(0.0, $iy0 - $ry, $ry - $iy1)}]
+    }
+    for {set x [expr {$rx0 + $step / 2.0}]} {$x < $rx1} {set x [expr {$x + $step}]} {
+      set free 1
+      foreach {ox0 ox1} $blocked {
+        if {$x >= $ox0 && $x < $ox1} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      incr samples
+      set nearest 1e9
+      foreach {ix0 ix1 dy} $spans {
+        set distance [expr {$dy + ($x < $ix0 ? $ix0 - $x : $x > $ix1 ? $x - $ix1 : 0.0)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_at [list $x $ry]
+      }
+    }
+  }
+  return [list $worst $worst_at $samples]
+}
+
+if {[info exists ::env(CE_SPARE_ISLANDS)]} {
+  check spare-reach {
+    no_islands
+    set reach $::env(CE_SPARE_REACH)
+    set step 5.0
+    set boxes {}
+    dict for {island members} $islands {
+      lappend boxes [island_box $members]
+    }
+    set obstacles {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      lappend obstacles [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    foreach inst $macros {
+      lappend obstacles [box_of $inst]
+    }
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      lappend rows [list [um [$box xMin]] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}] [um [$box xMax]]]
+    }
+    lassign [farthest_site $rows $boxes $obstacles $step] worst at samples
+    if {$samples == 0} {
+      error "no free row site sampled"
+    }
+    result spare-reach [expr {$worst <= $reach}] \
+      [format "worst %.1f um (at most %s) from a row site to the nearest island, at %.1f %.1f um; %d sites sampled every %.0f um" \
+         $worst $reach {*}$at $samples $step]
+  }
 }
 
 puts "$failures failed"

@@ -93,6 +93,25 @@ def read_units(path, colours):
         fail("%s: no die area or no macro" % path)
     return cells, macros, die
 
+def read_spares(path):
+    islands = []
+    pins = []
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.split()
+            try:
+                if fields[0] == "island" and len(fields) == 6:
+                    islands.append((fields[1], db.DBox(*map(float, fields[2:]))))
+                elif fields[0] == "pin" and len(fields) == 5:
+                    pins.append(db.DBox(*map(float, fields[1:])))
+                else:
+                    raise ValueError
+            except (ValueError, IndexError):
+                fail("%s:%d: unparsed line: %s" % (path, number, line.strip()))
+    if not islands:
+        fail("%s: no spare island" % path)
+    return islands, pins
+
 def read_congestion(path):
     gcells = []
     with open(path) as table:
@@ -188,9 +207,16 @@ def run_title(kind):
     run = os.environ.get("PICTURE_RUN", "")
     return "compare_engine%s: %s" % (", " + run if run else "", kind)
 
-def unit_picture(cells, macros, die, colours, path):
+# Spare islands are framed larger than their cells, which are a few
+# pixels wide at this scale
+ISLAND_COLOUR = "#ff0000"
+PIN_COLOUR    = "#00bfff"
+ISLAND_MARGIN = 8.0
+
+def unit_picture(cells, macros, die, colours, path, spares=None):
     columns = 3
-    rows = -(-(len(TAP_COLOURS) + len(OTHER_UNITS)) // columns)
+    extra = 2 if spares else 0
+    rows = -(-(len(TAP_COLOURS) + len(OTHER_UNITS) + extra) // columns)
     picture = Picture(die, rows)
 
     # Larger units are drawn first, so that a small one stays visible
@@ -199,7 +225,18 @@ def unit_picture(cells, macros, die, colours, path):
         for box in cells[unit]:
             shapes.insert(box)
     picture.outlines(macros)
-    picture.title(run_title("routed placement by unit"))
+    if spares:
+        islands, pins = spares
+        marks = picture.layer("pin_cells", PIN_COLOUR)
+        for box in pins:
+            marks.insert(box.enlarged(1.0, 1.0))
+        frames = picture.layer("spares", ISLAND_COLOUR, hollow=True, width=2)
+        for _, box in islands:
+            frames.insert(box.enlarged(ISLAND_MARGIN, ISLAND_MARGIN))
+        colours = dict(colours, spares=ISLAND_COLOUR, pin_cells=PIN_COLOUR)
+        picture.title(run_title("routed placement by unit, spare islands"))
+    else:
+        picture.title(run_title("routed placement by unit"))
 
     # Legend, three columns under the die
     entries = []
@@ -211,6 +248,9 @@ def unit_picture(cells, macros, die, colours, path):
                             "tap %d: aligner %d, bank %d" % (tap, tap, bank_of_tap(tap))))
     for unit, _, label in OTHER_UNITS:
         entries.append(([unit], label))
+    if spares:
+        entries.append((["spares"], "spare islands (%d)" % len(spares[0])))
+        entries.append((["pin_cells"], "pin cells and diodes (%d)" % len(spares[1])))
     column_width = (die.width() + 2 * MARGIN) / columns
     swatch = 2.0 * picture.row
     for position, (units, label) in enumerate(entries):
@@ -307,7 +347,10 @@ colours = unit_colours()
 cells, macros, die = read_units(os.path.join(folder, stem + "_units.txt"), colours)
 gcells = read_congestion(os.path.join(folder, stem + "_congestion.csv"))
 
-unit_picture(cells, macros, die, colours, os.path.join(folder, stem + "_units.png"))
+spares = None
+if os.environ.get("PICTURE_SPARES") == "1":
+    spares = read_spares(os.path.join(folder, stem + "_spares.txt"))
+unit_picture(cells, macros, die, colours, os.path.join(folder, stem + "_units.png"), spares)
 print("units drawn %d, cells %d, macros %d" % (len(cells), sum(map(len, cells.values())), len(macros)))
 
 congestion_picture(gcells, macros, die, os.path.join(folder, stem + "_congestion.png"))

@@ -137,6 +137,41 @@ foreach unit [lsort [dict keys $counts]] {
 }
 
 # ====================================================================
+# Spare islands and pin cells
+# ====================================================================
+
+# With PICTURE_SPARES=1 the picture also marks each spare island by the
+# box around its cells, and the pin cells and diodes
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) eq "1"} {
+  set islands {}
+  set table [open $out/${stem}_spares.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[regexp {^spare_(\d\d)_[a-z]+_\d+$} $name -> island]} {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $islands $island]} {
+        lassign [dict get $islands $island] x0 y0 x1 y1
+        set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+      dict set islands $island $corners
+    } elseif {[regexp {^pin_(cell|diode)_} $name]} {
+      puts $table "pin [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+    }
+  }
+  if {[dict size $islands] == 0} {
+    utl::error FLW 952 "PICTURE_SPARES is set, but the layout has no spare island"
+  }
+  foreach island [lsort [dict keys $islands]] {
+    lassign [dict get $islands $island] x0 y0 x1 y1
+    puts $table "island $island [um $x0] [um $y0] [um $x1] [um $y1]"
+  }
+  close $table
+  puts [format "spare islands %d" [dict size $islands]]
+}
+
+# ====================================================================
 # Global route congestion
 # ====================================================================
 
