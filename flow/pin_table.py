@@ -125,9 +125,17 @@ def main():
     parser.add_argument("lef", type=pathlib.Path, help="abstract LEF of the block")
     parser.add_argument("-o", "--output", type=pathlib.Path, required=True, help="table to write")
     parser.add_argument("--title", default="Pins of the block", help="title of the table")
+    parser.add_argument("--beside", type=pathlib.Path, help="earlier LEF whose antenna figures stand beside")
+    parser.add_argument("--beside-label", default="earlier", help="name of the earlier LEF in the header")
     args = parser.parse_args()
 
     size, pins = read_pins(args.lef)
+    earlier = None
+    if args.beside:
+        earlier_size, earlier_pins = read_pins(args.beside)
+        if earlier_size != size:
+            fail(f"{args.beside}: die {earlier_size} is not {size}")
+        earlier = {pin["name"]: pin for pin in earlier_pins}
     rows = []
     supplies = []
     for pin in pins:
@@ -170,6 +178,8 @@ def main():
         "     - Size (um)",
         "     - Antenna (um2)",
     ]
+    if earlier is not None:
+        out.append(f"     - Antenna in {args.beside_label} (um2)")
     for edge, centre, pin, rect in rows:
         layer, x0, y0, x1, y1 = rect
         out += [
@@ -181,6 +191,11 @@ def main():
             f"     - {x1 - x0:.2f} x {y1 - y0:.2f}",
             f"     - {antenna_text(pin)}",
         ]
+        if earlier is not None:
+            before = earlier.get(pin["name"])
+            if before is None or before["rects"] != pin["rects"]:
+                fail(f"{args.beside}: pin {pin['name']} is missing or has another shape")
+            out.append(f"     - {antenna_text(before)}")
     out += ["", "Supply pins:", ""]
     for name, use, count, layers in supplies:
         out.append(f"- ``{name}`` ({use}): {count} straps on {layers}")
