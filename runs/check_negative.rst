@@ -181,6 +181,38 @@ the build folder and not kept.
    * - make compact-check-pin-table
      - The committed pin table with one centre changed by 1 nm
      - FAIL: the tables differ (cmp)
+   * - make spare-check-negative
+     - Nine copies of the base's placed DEF (flow/break_def.py), one
+       fault each: an extra load on hwdata[28]'s pin net, cand_data[0]'s
+       pin cell moved 100 um, a south-density ceiling of 0.01, island
+       20's mux removed, one tie net with 9 pins, a spare flop's clock
+       tied, an island cell moved into the FIFO region, four islands
+       stacked onto a far one, a spare flop spliced into a chain
+     - FAIL on exactly the broken item each time (pin-nets,
+       pin-distance, south-density, spare-islands, spare-ties,
+       spare-clocks, spare-keep-outs, spare-reach; chains with
+       spare-ties and spare-clocks), every other item as on the
+       unbroken DEF
+   * - make spare-check-views-negative
+     - The base's function-mode slow Liberty with release 1.3's
+       rst_pix_n and rst_fab_n groups put back
+     - VIEWS FAIL on rst_pix_n (a clock check in function mode) and on
+       rst_fab_n's setup and hold groups
+   * - make spare-scan-sim
+     - The base's netlist without SCAN_SPARES, so that the 128 unused
+       spare flops count as flops in no chain
+     - SCAN FAIL (1 scan check failed)
+   * - flow/pin_table.py --beside
+     - Beside release 1.1's LEF (another die); beside the derivative's
+       LEF with cand_valid moved 2 um
+     - Stops with status 2 for each
+   * - make spare-check-pin-table
+     - The committed base table with one centre changed by 1 nm
+     - FAIL: the tables differ (cmp)
+   * - flow/spare_table.py
+     - The base's routed DEF with one spare cell renamed
+       (spare_00_inv_X)
+     - Stops with status 1: name not understood
 
 4. Not checked
 ==============
@@ -197,4 +229,8 @@ and was not run on a wrong input. The rows from make
 grade-same-lef-negative on were run on the working builds of runs
 grade_04 and grade_05 and on scratch copies in /tmp. The pin-table
 rows were run on scratch copies of the derivative's committed LEF and
-table (commit c22a9d6).
+table (commit c22a9d6). The base's rows were run on the working build of run spare_02
+(the negative cases of make spare-check-negative on its placed DEF
+only; the routed layout's items were not given a broken copy). The
+routing-layers item's walk of routed wires (new with the base) was seen
+to pass on the routed DEF only.

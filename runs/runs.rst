@@ -335,3 +335,23 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,476,865 (73.1%)
      - release_1_3.rst
+   * - spare_01
+     - d49b143 (pins in order along each side)
+     - Spare-cell base: pin cells and 64 islands, to GDS; whole sign-off failed rebuilt (no views yet) and record
+     - +0.484
+     - 0.0
+     - +0.098
+     - 0
+     - 0
+     - n/a
+     - spare_runs.rst
+   * - spare_02
+     - 0401efd
+     - Spare-cell base, pins farthest from a free site placed first; to GDS, whole sign-off with --record (PASS)
+     - +0.345 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - 5
+     - 0
+     - 1,495,924 (73.6%)
+     - spare_runs.rst

@@ -63,3 +63,19 @@ compare_engine_compact,setup_slack_ns,0.3862
 compare_engine_compact,synth_cells,82942
 compare_engine_compact,timed_endpoints,50977
 compare_engine_compact,wire_length_um,4.95278e+06
+compare_engine_spare,bench_latency_cycles,15
+compare_engine_spare,bench_pixels_per_cycle,4
+compare_engine_spare,cell_area_um2,1.49592e+06
+compare_engine_spare,core_area_um2,3.41327e+06
+compare_engine_spare,die_area_um2,3.53139e+06
+compare_engine_spare,excepted_endpoints,1676
+compare_engine_spare,exceptions,13
+compare_engine_spare,hold_slack_ns,0.077547
+compare_engine_spare,latency_spread_cycles,0
+compare_engine_spare,max_delays_ns,7.843
+compare_engine_spare,period_ns,7.843
+compare_engine_spare,power_mw,63.0833
+compare_engine_spare,setup_slack_ns,0.344544
+compare_engine_spare,synth_cells,82942
+compare_engine_spare,timed_endpoints,50977
+compare_engine_spare,wire_length_um,4.93056e+06
