@@ -473,3 +473,113 @@ with the check or run that covers it.
        1% of the room, so the derivative does not share them.
      - The tie-cell count in runs/compact_runs.rst (run compact_01);
        sign-off's electrical check on the derivative.
+
+9. Spare-cell base
+==================
+
+The spare-cell base (release 1.4) lays release 1.3's design out again
+in release 1.3's outline, floorplan, macro places and supply grid, with
+spare-cell islands, a fixed cell at every pin and timing views that
+carry recovery and removal checks on the resets. Table 9 gives the
+design review's findings on its plan, each with the check or run that
+covers it.
+
+.. list-table:: Table 9. Findings on the spare-cell base's plan
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - B1
+     - The pins are placed in the hook before global placement, and the
+       flow's own automatic port buffering, on by default, then puts a
+       new unfixed buffer between each pin and all its loads, the diode
+       included. The pin net of hwdata[28] then holds one buf_1 gate and
+       no diode, so the chip's wire to it is held to a ratio of 200
+       (about 36 um2 of metal). The scan stitching, run again after
+       placement, ties the first scan input of each chain to the
+       scan_in pin net. The distance check would still pass.
+     - High
+     - The pin cells are the port buffers. Automatic port buffering is
+       off in the variant, the pin nets are dont_touch, and the scan
+       stitching takes the output net of the pin cell. The placed-design
+       check requires each input pin net to hold exactly its buffer and
+       diode, and each output pin net exactly its driver.
+     - The pin-net item of the placed-design check on the base's placed
+       and routed layouts (make spare-check, make spare-check-routed),
+       and its negative case with an extra load on one input pin net
+       (make spare-check-negative). The pin table written again from
+       the base's LEF with each pin's antenna figures (make
+       spare-check-pin-table, doc/pins_spare.rst).
+   * - B2
+     - The nine lowest west pins (below y = 891.5 um) sit beside the
+       40 um pin keep-out of segment 4 (x 15.4 to 809.8 um, y 883.9 to
+       923.9 um), and the first free rows hold the fixed read-data
+       registers of segment 4. The nearest legal site for
+       pix_in_data[15] is about 57 um away, and 14 pins share about
+       8 um of free row. The pins are frozen.
+     - High
+     - The distance is the routed length from pin to cell, stated per
+       side (about 50 um). The floorplan clears a pocket at the west
+       end of those rows, or states a longer figure for those pins with
+       its reason. The check carries each pin's measured figure.
+     - The pin-distance item of the placed-design check with each pin's
+       figure (make spare-check). The base's first placement record
+       (runs/spare_runs.rst).
+   * - B3
+     - With test_mode high the bypass of the reset synchronizers takes
+       rst_pix_n to all 967 pixel reset endpoints and to the clk_fab
+       status synchronizer. Recovery at the first synchronizer stage
+       alone understates shift mode by about 6 ns, and the view would
+       drop the block's tightest port hold margin (rst_pix_n removal in
+       shift, +0.072 ns in release 1.0).
+     - Medium
+     - In function mode the view of rst_pix_n carries the asynchronous
+       assertion arcs to pix_in_ready, cand_valid and run_busy and no
+       clock check. In shift mode it carries recovery and removal
+       against clk_pix over all its reset endpoints. The views are
+       written per mode where one file cannot carry both. rst_fab_n
+       carries recovery and removal against clk_fab alone.
+     - The views check in each mode, comparing the arcs with the
+       block's own timing (make spare-check-views), and its negative
+       case on a view with the old data arcs (make
+       spare-check-views-negative).
+   * - B4
+     - The plan's spare flip-flop, sg13g2_dfrbp_1, is a don't-use cell
+       of the design. A metal fix that uses it makes a functional
+       non-scan flop that no metal change can put on a chain, and the
+       scan item of the placed-design check fails on any such flop.
+     - Medium
+     - The spare flip-flops are sg13g2_sdfrbp_1 with D, scan data and
+       scan enable tied low and reset inactive, so a fix can splice a
+       used spare into the nearest chain. Each island takes 5 tie
+       cells (28 pins low, 2 high), and the islands add about 950
+       cells and 14,600 um2 in all.
+     - The spare table by kind (doc/spares_base.rst, make
+       spare-check-table). The scan check counting the unused spare
+       flops apart (make spare-check, make spare-scan-sim). The next
+       metal-only change.
+   * - B5
+     - The rows within 50 um of the south pins hold 105 by 34 um, about
+       3,570 um2 and not 5,750. The first draft's 1,800 um2 of pin
+       cells fills about half of it, in the area of the reset
+       synchronizers and of the route north of the 126 south nets.
+     - Medium
+     - The figures are restated. 75 input buffers (buf_1) with their
+       diodes and 51 output drivers take about 1,300 to 1,600 um2,
+       about 40% of the room. The check reports the density of that
+       area, and the column is judged at the first global route.
+     - The density of the south pin area in the placed-design check
+       (make spare-check). The first global route record with overflow
+       by layer (runs/spare_runs.rst).
+
+In run spare_02 every check named in Table 9 passed, and each negative
+case failed on its item (runs/spare_runs.rst, runs/check_negative.rst).
+B2 took the second fix: the 14 west pins below y = 901 um carry a
+stated figure of 75 um, with the reason in flow/config_spare.mk. The
+islands came to 64, with 1,152 cells and about 18,700 um2, above B4's
+figures, because the standard-cell room lies in bands between the macro
+rows. The next metal-only change, B4's last cover, has not been made.

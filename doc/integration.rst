@@ -497,3 +497,116 @@ in its sign-off configuration. In the bench's workload sign-off gave
 62.4 mW at the typical corner and a static drop of 0.30% (3.6 mV) on
 VDD and 0.25% on VSS (run compact_09), against 63.9 mW and 0.20% for
 release 1.0 (run route_08).
+
+11. Spare-cell base
+===================
+
+The spare-cell base (release 1.4) is release 1.3's design in release
+1.3's outline, with the same die, pins, macro places and supply grid.
+Sign-off freezes its ports, pin places, pin order and outline against
+release 1.3's routed DEF, so the chip sees the same abstract shape. It
+adds a fixed cell at every signal pin and 64 islands of spare cells,
+and its Liberty views carry reset checks by mode. The memory plan is
+unchanged. Figures in this section come from run spare_02.
+
+.. list-table:: Table 11. Views of the spare-cell base
+   :header-rows: 1
+
+   * - View
+     - Committed in
+     - Built by
+   * - LEF
+     - views/spare/compare_engine.lef
+     - make spare-views (also GDS, netlist, SPEF and SDC)
+   * - Liberty, function mode
+     - views/spare/compare_engine_func_slow.lib, compare_engine_func_fast.lib
+     - make spare-views
+   * - Liberty, shift mode
+     - views/spare/compare_engine_shift_slow.lib, compare_engine_shift_fast.lib
+     - make spare-views
+
+Pin cells. Every input pin drives one buffer (sg13g2_buf_1, on clk_pix
+and clk_fab sg13g2_buf_8) with an antenna diode (sg13g2_antennanp) on
+the pin's net beside it, and every output pin is driven by one buffer
+(sg13g2_buf_2). The cells are fixed, and the pin nets are dont_touch, so
+each pin's net holds exactly its cell and diode. The routed length from
+pin to cell is at most 50 um on every side, but for the 14 west pins
+below y = 901 um, which stand beside segment 4's pin keep-out and reach
+51.1 to 69.7 um (stated figure 75 um). Each pin's figure is in the
+placed-design check's table (make spare-check-routed).
+
+Antennas. With a diode on each input, every input pin states its gate
+area (0.1807 um2), the diode's diffusion area (2.0154 um2) and a
+cumulative area ratio of at most 77.9 (pix_in_data[31]). Release 1.3
+stated up to 4,897 (hwdata[28], 862 um2 of TopMetal1 before its first
+gate). The table "Pins of the spare-cell base" (make spare-pin-table;
+make spare-check-pin-table fails when it no longer matches the LEF)
+gives each pin's figures beside release 1.3's. The chip's antenna check
+has not been run with this LEF.
+
+Reset timing. Table 12 gives the reset checks and arcs of the views,
+as the worst slack at the pin with no external delay (the views check
+compares each with the block's own timing). A negative removal figure
+is the time after the clock edge at the pin before which the reset must
+not be released.
+
+.. list-table:: Table 12. Reset checks and arcs by mode (ns)
+   :header-rows: 1
+
+   * - Pin, mode
+     - Check or arc
+     - Slow corner
+     - Fast corner
+   * - rst_fab_n, function mode
+     - recovery against clk_fab (413 endpoints)
+     - +2.553
+     - +5.047
+   * - rst_fab_n, shift mode
+     - recovery against clk_fab
+     - +18.753
+     - +21.247
+   * - rst_fab_n, both modes
+     - removal against clk_fab
+     - +0.219
+     - +0.047
+   * - rst_pix_n, function mode
+     - clear arcs to cand_valid, pix_in_ready, run_busy (max)
+     - 3.452, 4.409, 4.928
+     - 1.390, 1.828, 1.958
+   * - rst_pix_n, shift mode
+     - recovery against clk_pix (1,334 endpoints)
+     - +17.592
+     - +20.928
+   * - rst_pix_n, shift mode
+     - removal against clk_pix
+     - -1.218
+     - -0.568
+
+In function mode rst_pix_n enters the two pixel reset synchronizers and
+has no check against either clock; its view also carries the clear
+arcs to scan_out[6] and scan_out[13], whose chains end on registers
+that it clears. In shift mode test_mode takes it past the synchronizers
+to every pixel reset endpoint. Its check against clk_fab in shift mode
+(the status synchronizer, one endpoint) is not in the view. rst_fab_n
+also clears hreadyout and hresp, and rst_pix_n in shift mode clears
+outputs through the bypass; those asynchronous arcs are not in the
+views. Inputs without arcs: htrans[0] (not read) in both modes, and
+test_mode in shift mode, where case analysis holds it.
+
+Spare cells. 64 islands stand on a grid about 200 um apart over the
+standard-cell area, none in a macro keep-out, a channel narrower than
+30 um or the candidate FIFO region, and every standard-cell site lies
+within 197 um (Manhattan, sampled every 5 um) of an island. An island
+holds two sg13g2_inv_2, one sg13g2_buf_2, two sg13g2_nand2_2, two
+sg13g2_nor2_2, one sg13g2_a21oi_1, one sg13g2_o21ai_1, one
+sg13g2_mux2_1, one sg13g2_xor2_1 and two sg13g2_sdfrbp_1, with its own
+four sg13g2_tielo and one sg13g2_tiehi (at most 8 pins each): 1,152
+cells in all. doc/spares_base.rst lists each island's place and cells
+(make spare-table writes it from the routed layout). The instances are
+named spare_NN_KIND_K, so a metal-only change finds them by query: it
+clears dont_touch, takes the cell's inputs off the island's tie nets
+and wires them to the fix. The spare flops are clocked from the tree
+by the domain around them (120 on clk_pix, 8 on clk_fab) and stay off
+the chains; a fix that uses one connects its RESET_B to its domain's
+reset tree and splices it into the nearest chain of its clock through
+SCD, so full scan is kept.

@@ -610,8 +610,10 @@ The chip carries eight channels, so every square millimetre of one
 channel counts eight times. The compact derivative (release 1.3) is
 release 1.1's design, with the same RTL, bench, function, clocks, modes
 and port budgets, laid out again at the standard grade in an outline of
-at most 3,536,000 um2, 90% of release 1.1's die. Table 14 gives it
-beside release 1.1.
+at most 3,536,000 um2, 90% of release 1.1's die. The spare-cell base
+(release 1.4) is release 1.3's design and layout plan with spare-cell
+islands and a fixed cell at every pin, in release 1.3's outline with
+its limits unchanged. Table 14 gives the builds beside release 1.1.
 
 .. list-table:: Table 14. Builds of the standard grade
    :header-rows: 1
@@ -619,25 +621,55 @@ beside release 1.1.
    * - Item
      - Release 1.1
      - Compact derivative (release 1.3)
+     - Spare-cell base (release 1.4)
    * - Die
      - 2504.64 x 1568.70 um, 3,929,029 um2
      - 2504.64 x 1409.94 um, 3,531,392 um2 (389,637 um2 less)
+     - release 1.3's, frozen
    * - Core, starting utilization
      - 2473.92 x 1538.46 um, 0.62
      - 2473.92 x 1379.70 um, 0.690
+     - release 1.3's core
    * - Aspect ratio (width to height)
      - 1.597
+     - 1.776
      - 1.776
    * - Pins
      - pix_in_* west, cand_* east, the rest south
      - release 1.1's names, sides and order per side; west and east
        places fitted to the new spans, south places kept
+     - release 1.3's names, sides, order and places, frozen, with a
+       fixed pin cell at every pin
    * - Macros
      - release 1.0's floorplan
      - the derivative's (memory plan, section 4)
+     - release 1.3's places
    * - Supply straps
      - TopMetal1 at the chip's TopMetal2 pitch
      - the same
+     - the same
+   * - Spare cells
+     - none
+     - none
+     - 64 islands on a grid about 200 um apart, fixed before global
+       placement (run spare_02)
+   * - Sign-off configuration
+     - signoff/compare_engine_care_mask.toml
+     - signoff/compare_engine_compact.toml
+     - signoff/compare_engine_spare.toml
+   * - Locked limits
+     - signoff/compare_engine.limits.toml
+     - signoff/compare_engine_compact.limits.toml
+     - signoff/compare_engine_spare.limits.toml (release 1.3's,
+       unchanged)
+   * - Build folder, flow variant
+     - build/care_mask, care_mask
+     - build/compact, compact
+     - build/spare, spare
+   * - Make targets (layout, sign-off)
+     - eco, signoff-eco
+     - compact-final, signoff-compact
+     - spare-final, signoff-spare
 
 The derivative's flow, settings and checks are its own
 (compact/compact.mk, flow/config_compact.mk); run records are in

@@ -1,0 +1,423 @@
+.. ====================================================================
+.. release_notes.rst
+.. Releases of the compare engine and their open items
+.. ====================================================================
+
+==========================================
+Compare engine release notes
+==========================================
+
+1. Release 1.0
+==============
+
+1.1 Release
+-----------
+
+Release 1.0 is the compare engine at the standard grade (127.5 MHz
+pixel clock) in a die of 2504.64 x 1568.70 um. It is commit 72d4620,
+and its layout and figures are those of run route_08 (commit 72b04c5).
+``make signoff`` on a clean checkout of commit 72b04c5, with an empty
+build folder, rebuilt every stage to GDS, ran the project's own checks
+and then the whole ``signoff run``, which ended with SIGNOFF PASS and
+its figures within the record. ``signoff run --release`` on a clean
+checkout of commit 72d4620, after ``make ci`` on the same build with an
+empty HOME, ended with SIGNOFF PASS, nothing open and every own check
+passing (runs/release_1_0.rst).
+
+The hand-off views are the LEF and Liberty files in views/. make views
+rebuilds them with the GDS, netlist, SPEF and SDC. No open item below
+is a sign-off miss.
+
+1.2 Open items
+--------------
+
+Each item gives its reason and the run that shows it.
+
+- Two mutants survive (route_08, mutants). One is bit 1 of the
+  difference's magnitude, which the threshold compare never reads. The
+  other is the group-0 map read at run start, whose group has no valid
+  lane. Both are argued to change no output (runs/route_07.rst).
+  Sign-off's own proofs of them did not finish in their time, so they
+  stay listed as survivors.
+- The decks ran without the kit's extra rules and without the density
+  rules (route_08, drc). The configuration sets extra_rules = false,
+  and a release run of a block this size leaves the extra rules out
+  too. The block holds no fill, which is the chip's.
+- LVS takes the SRAMs as black boxes and compares only their pins
+  (route_08, lvs).
+- The rtl check rests 1,089 of 31,407 compare points of the
+  interpolator arithmetic on 20,000 random cycles, not on a proof
+  (route_08, rtl).
+- The supply feed points assume the chip's TopMetal2 straps at a pitch
+  of 151.2 um per net, as the integration notes state. Chip
+  integration must confirm it (route_08, ir).
+- The gate-level runs of the project start both resets together from
+  X. Each reset alone and the scan capture cycles are not simulated
+  (route_08, make x-sim and make scan-sim). An unwritten region map
+  lets X reach the outputs in simulation, so software writes every map
+  entry of the repeat cell before the first run.
+- The plan's early clock branch for the SRAM clock pins was not built
+  (design review, section 5, C1). The macro clock pins are on the
+  common tree, and timing passes without the branch (route_08, slack).
+- The Liberty views time rst_pix_n and rst_fab_n as data, which is
+  tighter than the block, and hold no on-chip derate. htrans[0] has no
+  arc. The views check does not judge antenna figures, pin
+  capacitance, slew limits, power or clock insertion (route_08, make
+  check-views).
+- The benches that hold cand_ready low (random, backpressure) time no
+  latency, and the run reset_map finishes no case
+  (runs/latency_by_pitch.rst).
+
+2. Release 1.1
+==============
+
+2.1 Change
+----------
+
+Release 1.1 makes threshold 255 mask its position, so that scribe
+lines, alignment marks and test structures never report a defect
+(specification, section 2.5). It is a functional ECO on the release
+1.0 layout. The RTL, model, bench and case changes are one patch
+(eco/care_mask.patch) that make applies to a copy under build/, and
+the layout change is a script on the released routed database
+(flow/eco_care_mask.tcl). Its sign-off configuration is
+signoff/compare_engine_care_mask.toml, with the same locked limits, a
+[frozen] table against the release 1.0 DEF and goals of its own.
+
+The figures of release 1.1 come from run eco_01 (working build of
+commit 4b8ad6d, whole sign-off PASS, runs/eco_01.rst). Table 1 gives
+the size of the ECO against the goals that were set from the patch.
+
+.. list-table:: Table 1. ECO size (run eco_01)
+   :header-rows: 1
+
+   * - Item
+     - Goal
+     - Measured
+   * - Cells added
+     - at most 191
+     - 176
+   * - Cells removed
+     - 170
+     - 153
+   * - Cells moved
+     - 0
+     - 0
+   * - Nets routed again
+     - 516
+     - 471
+
+2.2 Release
+-----------
+
+Release 1.1 is commit 1142349. ``make signoff`` on a clean checkout of
+that commit, with an empty build folder and an empty HOME, rebuilt and
+signed off both releases. It gave SIGNOFF PASS for compare_engine and
+for compare_engine_care_mask with every own check passing, and the
+ECO's DEF and netlist were byte-identical to those of run eco_01.
+``signoff run --release`` on the ECO's configuration then ended with
+SIGNOFF PASS and nothing open (runs/release_1_1.rst). The clean-checkout
+run release_1_1 repeated the figures of run eco_01.
+
+The hand-off views are the LEF and Liberty files in views/care_mask/,
+and make eco-views rebuilds them with the GDS, netlist, SPEF and SDC.
+
+2.3 Open items
+--------------
+
+The open items of the ECO are recorded in runs/eco_01.rst.
+
+- Sign-off's mutant draw placed no mutant in the new term of the hit
+  expression. Twelve hand-made mutants of it failed the bench once, but
+  they are not in any make target.
+- The ECO stage's timing repair after extraction runs only on a miss,
+  which did not happen, so it has not been seen to work.
+- The router rerouted wires of six clock nets near the change, and 142
+  nets in all have other wiring. Sign-off's frozen clock_tree item
+  compares cells, places and sinks, not wires. The slow Liberty view
+  moved by up to 27 ps (rst_pix_n constraint).
+- The fill cells that the new cells displaced (805, with 755 new ones
+  in freed sites) are not listed under [frozen] except, because
+  sign-off's placement item does not count fill.
+- CI runs the patched bench, mutants and coverage, the negative bench
+  on the released RTL, the ECO stage through detailed routing and GDS,
+  and its equivalence. It leaves out the ECO's views and their check,
+  its scan and four-state simulations and its whole sign-off, which
+  make signoff runs.
+
+3. Release 1.2, speed grade 140 MHz
+===================================
+
+3.1 Design
+----------
+
+The speed grade runs the pixel clock at 140 MHz (7.142 ns), 560
+Mpixel/s a channel, for the tool's faster scan option. It is release
+1.1's design (the released RTL with eco/care_mask.patch applied to a
+copy) laid out again at the shorter period inside release 1.1's
+outline, with its pins, macros and supply straps, so that it drops into
+the chip's floorplan in place of release 1.1 (specification, section
+11). It is a flow variant (grade/grade_140.mk, flow/config_140.mk) with
+its own sign-off configuration, signoff/compare_engine_140.toml, which
+includes the grade's locked limits and freezes ports, pins, pin order
+and outline against release 1.1's routed DEF.
+
+Three changes carry the shorter period. The region map's clock pin
+leaves the tree 0.40 ns early, the candidate output registers take
+their clock 0.13 ns late, and the repair stage of the routed layout
+repairs setup on its extracted wires (runs grade_01 to grade_05).
+cand_ready, the worst class of run grade_03, meets its budget from run
+grade_04 on.
+
+The grade's figures come from run grade_05 (working build of commit
+2c061c9, the layout of commit 910fa2f, whole sign-off PASS,
+runs/grade_05.rst). The clean-checkout run release_1_2 repeated them.
+
+3.2 Release
+-----------
+
+Release 1.2 is commit 76abc5c. ``make signoff`` on a clean checkout of
+that commit, with an empty build folder and an empty HOME, rebuilt and
+signed off all three configurations. It gave SIGNOFF PASS for
+compare_engine, compare_engine_care_mask and compare_engine_140 with
+every own check passing. The release 1.0 and 1.1 DEF and netlist were
+unchanged, and the grade's were byte-identical to those of run
+grade_05. ``signoff run signoff/compare_engine_140.toml --release``
+then ended with SIGNOFF PASS and nothing open (runs/release_1_2.rst).
+.ci/run passed on a clean clone of the same commit in 35.9 minutes.
+
+The hand-off views are the LEF and Liberty files in views/grade_140/,
+and make grade-views rebuilds them with the GDS, netlist, SPEF and SDC.
+The LEF equals release 1.1's apart from the antenna figures of 223 of
+its 228 pins (make grade-same-lef).
+
+3.3 Open items
+--------------
+
+The open items of the grade come from runs grade_01 to grade_05.
+
+- The grade's mutants give release 1.0's figures and the same two
+  survivors. Its rtl check rests 1,088 of 31,407 compare points of the
+  interpolator arithmetic on 20,000 random cycles, not on a proof
+  (grade_05, mutants and rtl).
+- The candidate output registers run on a clock 0.13 ns after the
+  registers' mean and the region map's clock pin 0.40 ns before it, on
+  purpose. Sign-off's clock and port-register checks pass. The chip's
+  top sees them only through the Liberty views, whose limits in release
+  1.0's open items stand for the grade as well.
+- The plan's balanced tree for the synchronized pixel reset was not
+  built. The reset class kept +0.69 ns at sign-off without it
+  (grade_05), so its 39-cell path stays as repair left it.
+- The routed layout's setup repair works on the flow's nominal
+  extraction with a 0.15 ns margin for sign-off's maximum RC. It was
+  seen to close the last 0.035 ns once (grade_05), on this layout only.
+- The grade's flow takes release 1.1's die, core, macros and pins from
+  release 1.1's routed DEF, so it needs release 1.0 and the ECO built
+  first. make does so.
+- CI runs the grade's flow to GDS, its early and routed sign-off runs
+  and its equivalence. It leaves out the grade's views and their
+  checks, its LEF compare, its clock check, its scan and four-state
+  runs, its mutants and coverage and its whole sign-off, which make
+  signoff runs.
+- The pins' antenna figures changed on 223 of 228 pins. The chip's
+  antenna check has not been run with the grade's LEF (integration
+  notes, section 9).
+
+4. Release 1.3, compact derivative
+==================================
+
+4.1 Design
+----------
+
+The compact derivative is release 1.1's design (the released RTL with
+eco/care_mask.patch applied to a copy, the same bench and function) at
+the standard grade, laid out again in an outline of at most 3,536,000
+um2, so that each of the chip's eight channels gives up 0.39 mm2
+(3.12 mm2 over the eight). It is
+a flow variant (compact/compact.mk, flow/config_compact.mk) with its
+own sign-off configuration, signoff/compare_engine_compact.toml, which
+includes the derivative's locked limits and freezes ports and pin
+order against release 1.1's routed DEF.
+
+Its floorplan is designed again. The logic of the pixel under test
+stands beside the west pair instead of over it, and the region map
+stands east of that logic. The sorters lie under the map's pin line.
+The FIFO pair stands 80 um off the east edge with a wider channel, and
+a small region holds the candidate output registers at the cand_* pins
+(runs compact_01 to compact_09, runs/compact_runs.rst). Run compact_09
+placed 95,040 cells, and runs compact_01 to compact_08 placed 94,957 to
+95,129. Its starting utilization (0.690) and aspect ratio (1.776) are
+stated in flow/config_compact.mk.
+
+The derivative's figures come from run compact_09, the layout of
+commit 8bef95f in the working build. Its sign-off figures come from the
+whole sign-off runs on that layout, the last with --record on the
+working build of commit f4faad2 (runs/compact_runs.rst, sections 5 and
+6). The clean build and release sign-off of release 1.3 gave them again
+with the same DEF and netlist.
+
+4.2 Release
+-----------
+
+Release 1.3 is commit 3229f77. ``make signoff`` on a clean checkout of
+that commit, with an empty build folder and an empty HOME, rebuilt and
+signed off all four configurations in 111 minutes. It gave SIGNOFF PASS
+for compare_engine, compare_engine_care_mask, compare_engine_140 and
+compare_engine_compact with every own check passing. The release 1.0,
+1.1 and 1.2 DEF and netlist were unchanged, and the derivative's were
+byte-identical to those of run compact_09. ``signoff run
+signoff/compare_engine_compact.toml --release`` then ended with
+SIGNOFF PASS and nothing open, in 18 minutes (runs/release_1_3.rst).
+
+The hand-off views are the LEF and Liberty files in views/compact/,
+and make compact-views rebuilds them with the GDS, netlist, SPEF and
+SDC. doc/pins_compact.rst gives each pin's place and antenna figures.
+
+4.3 Open items
+--------------
+
+The open items of the derivative come from runs compact_01 to
+compact_10 and from the release record.
+
+- The derivative's figures were recorded with --record from a whole
+  sign-off run in the working build (runs/compact_runs.rst, section 6).
+  The clean build of release 1.3 met the record, but its own figures
+  were not recorded again.
+- Detailed routing did not start with no overflow. The first global
+  route left 6 edges on TopMetal1 in two columns over the FIFO pair,
+  where a supply strap leaves one track and two nets cross the macro.
+  After the repairs the guide had one edge over its adjusted capacity,
+  by one track with tracks free (compact_09). The router finished
+  without a violation. Three edge gaps of the FIFO pair and four
+  region variants were tried before, and TopMetal1 adjustments of 0.05
+  and 0 at global route after (compact_10). At 0.05 the same edges
+  remained, and at 0 the router counts the straps' tracks as free, so
+  that zero was not taken. Keeping the two nets off the macro was not
+  tried (runs/compact_runs.rst, section 2).
+- The placed design holds the fabric's scan chains at 35 and 36 um a
+  link in 80 um strips, near the 40 um target. The pixel chain 8 has
+  38 um (make compact-check, compact_09).
+- The tie cells are not shared. Release 1.0's layout holds 3,519, not
+  the plan's 10,700, and sharing would save about 1% of the room.
+- The chip's antenna check has not been run with the derivative's LEF.
+  Its inputs state cumulative antenna ratios up to 4,897 (hwdata[28],
+  against up to 2,491 in release 1.1), listed pin by pin with each
+  pin's place in doc/pins_compact.rst (integration notes, section 10).
+- The routed layout's setup repair runs without a margin for
+  sign-off's maximum RC. The derivative's timing had room (+0.386 ns at
+  sign-off), so no margin was derived from the RC ratio and the repair
+  on sign-off's RC was not needed.
+- Hold at sign-off is +0.058 ns (fast corner), the smallest margin of
+  the derivative.
+- CI runs the derivative's pin-table check, its flow to GDS, its
+  placed-design check, its early and routed sign-off runs and its
+  equivalence, in a lane beside the function levels and the other
+  layouts. It leaves out its views and their check, its clock check,
+  its scan and four-state runs and its whole sign-off, which make
+  signoff runs.
+- CI runs longer than its aim of about 30 minutes. .ci/run passed on a
+  clean clone of commit 8bef95f in 33.7 minutes, with a whole sign-off
+  run of the derivative at -j 4 on the same machine at the same time,
+  and that clone built the derivative's DEF and netlist byte-identical
+  to run compact_09. The CI run of commit 5729635 passed in 1,883 s
+  (31.4 minutes), and .ci/run on a clean clone of commit e5fd515 in
+  2,088 s (34.8 minutes) beside the release 1.3 sign-off
+  (runs/release_1_3.rst, section 4).
+- Release 1.0's open items stand for the derivative too: the two mutant
+  survivors, the rtl check resting 1,088 of 31,407 compare points on
+  random cycles,
+  the decks without extra and density rules, the SRAMs as black boxes
+  in LVS, the TopMetal2 pitch assumption and the limits of the Liberty
+  views.
+
+5. Release 1.4, spare-cell base
+===============================
+
+5.1 Design
+----------
+
+The chip takes the compact derivative into its base tape-out. A base
+that goes to masks needs spare cells, so that a late logic fix can be
+made in the metal layers alone, and its pins must look the same to the
+chip whatever the block's placement does. Release 1.4 is release 1.3's
+design (the released RTL with eco/care_mask.patch applied to a copy,
+at 7.843 ns) laid out again in release 1.3's outline, floorplan, macro
+places and supply grid (Compare engine architecture, section 12). The
+function, the bench and the netlist's logic do not change, and the
+DEF and netlist of releases 1.0 to 1.3 stay byte-identical.
+
+Three changes are made to the layout:
+
+- Spare-cell islands are placed as fixed instances before global
+  placement, on a grid about 200 um apart over the standard-cell area.
+  Each island holds inverters, a buffer, NAND2, NOR2, AOI21, OAI21,
+  MUX2 and XOR2 cells and two scan flip-flops with reset
+  (sg13g2_sdfrbp_1), with its own tie cells. The spare flip-flops take
+  the clock of the registers around them and stay out of the scan
+  chains while unused.
+- A fixed cell stands at every signal pin. Every input pin drives one
+  buffer with an antenna diode cell beside it, and every output pin is
+  driven by a buffer or by its output register. The flow's automatic
+  port buffering is off in this variant, so each pin net holds only
+  these cells.
+- The timing views carry recovery and removal checks on the reset
+  pins instead of data arcs, per mode where one Liberty file cannot
+  carry both.
+
+The base keeps every limit of release 1.3, and its locked limits
+(signoff/compare_engine_spare.limits.toml) are release 1.3's,
+unchanged. It is the flow variant spare, built in build/spare (make
+spare-final) and signed off with signoff/compare_engine_spare.toml
+(make signoff-spare). That configuration freezes ports, pins, pin order
+and outline against release 1.3's routed DEF, so the chip sees the
+same LEF shape and pin places and only the antenna figures change.
+The findings of its design review and the checks that are to cover
+them are given in the design review, section 9.
+
+5.2 Status
+----------
+
+Run spare_02 (working build of commit 0401efd) placed 64 islands of 18
+cells (1,152 cells) and a fixed cell at each of the 226 signal pins,
+routed with no violation, and gave SIGNOFF PASS in a whole sign-off run
+with --record: setup +0.345 ns, hold +0.078 ns, 63.1 mW, 73.6% of the
+core (runs/spare_runs.rst). The placed-design check, its negative
+cases, the clock check, the views check in both modes, the netlist
+check, scan shift, the four-state run and equivalence pass there. The
+release build from a clean checkout is recorded in runs/ when it is
+done.
+
+5.3 Open items
+--------------
+
+- The islands came to 64, not about 50: the standard-cell room lies in
+  bands 240 to 300 um tall between the macro rows, where a reach of
+  200 um needs islands closer along a band than a 200 um grid puts
+  them. The stated count is about 60.
+- The 14 west pins below y = 901 um stand 51.1 to 69.7 um (routed)
+  from their cells, against 50 um on every other pin. They carry a
+  stated figure of 75 um, because segment 4's pin keep-out leaves their
+  nearest legal sites 41.5 um above the lowest of them.
+- Detailed routing did not start with no overflow. The first global
+  route left 5 edges (4 on TopMetal1 over the low FIFO macro beside a
+  strap, 1 on Metal2 in the column east of the pair); after the
+  repairs the guide had one edge over its adjusted capacity, with
+  tracks free. Run spare_01, with the pin cells taken in another order,
+  had none at its first route. Keeping the crossing nets' drivers off
+  the macro's shadow was not tried.
+- The density of the south pin area is 0.579 as placed and 0.809
+  routed, with the tree's and repair's buffers; the routed figure is
+  reported and not judged.
+- The views of rst_pix_n leave out its shift-mode check against clk_fab
+  (the status synchronizer) and the asynchronous output arcs in shift
+  mode, and those of rst_fab_n its clear arcs to hreadyout and hresp
+  (integration notes, section 11).
+- The chip's antenna check has not been run with the base's LEF.
+- The negative cases of the placed-design check ran on the placed DEF;
+  the routed layout's items were seen to pass only.
+- The routed layout's setup repair runs without a margin for
+  sign-off's maximum RC, as in release 1.3.
+- The next metal-only change, which the design review names as the
+  last test of the spare flops, has not been made.
+- Release 1.3's open items stand for the base too, but for the
+  antenna ratios of its inputs and the Liberty views' reset arcs.
