@@ -383,9 +383,17 @@ routed with no violation, and gave SIGNOFF PASS in a whole sign-off run
 with --record: setup +0.345 ns, hold +0.078 ns, 63.1 mW, 73.6% of the
 core (runs/spare_runs.rst). The placed-design check, its negative
 cases, the clock check, the views check in both modes, the netlist
-check, scan shift, the four-state run and equivalence pass there. The
-release build from a clean checkout is recorded in runs/ when it is
-done.
+check, scan shift, the four-state run and equivalence pass there.
+
+Release 1.4 is commit 7410655. ``make signoff`` on a clean checkout of
+that commit, with an empty build folder and an empty HOME, rebuilt and
+signed off all five configurations in 149 minutes, with every own check
+passing; the base's routed DEF and netlist were byte-identical to run
+spare_02's and the release 1.0 to 1.3 hashes unchanged. A whole run
+with --record on that build then rewrote runs/signoff.csv with the same
+figures as the committed row (20 minutes), and ``signoff run
+signoff/compare_engine_spare.toml --release`` ended with SIGNOFF PASS
+and nothing open (runs/release_1_4.rst).
 
 5.3 Open items
 --------------
@@ -419,5 +427,10 @@ done.
   sign-off's maximum RC, as in release 1.3.
 - The next metal-only change, which the design review names as the
   last test of the spare flops, has not been made.
+- CI runs longer than its aim of about 30 minutes: .ci/run passed on
+  a clean clone of commit 7410655 in 2,255 s (37.6 minutes), beside the
+  release build, with four lanes of four sign-off threads. The base's
+  negative cases, routed check, clock check, views, scan and four-state
+  runs and whole sign-off run only in make signoff.
 - Release 1.3's open items stand for the base too, but for the
   antenna ratios of its inputs and the Liberty views' reset arcs.

@@ -355,3 +355,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,495,924 (73.6%)
      - spare_runs.rst
+   * - release_1_4
+     - 7410655
+     - Spare-cell base, make signoff, --record and release sign-off from a clean checkout (PASS)
+     - +0.345 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - 5
+     - 0
+     - 1,495,924 (73.6%)
+     - release_1_4.rst
