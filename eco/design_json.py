@@ -13,6 +13,7 @@ parser.add_argument("design", type=Path)
 parser.add_argument("copy", help="folder of the copy, relative to the project")
 parser.add_argument("--released-rtl", action="store_true",
                     help="keep the project's RTL, to run the patched bench on the released design")
+parser.add_argument("--rtl-copy", help="take the RTL from another copy, relative to the project")
 args = parser.parse_args()
 
 design = json.loads(args.design.read_text())
@@ -25,7 +26,10 @@ def moved(path):
 
 # Sources, bench, cases and model come from the copy, the specification
 # from the project
-if not args.released_rtl:
+if args.rtl_copy:
+    design["files"] = [f"{args.rtl_copy.rstrip('/')}/{path}" for path in design["files"]]
+    design["inc"] = [f"{args.rtl_copy.rstrip('/')}/{path}" for path in design["inc"]]
+elif not args.released_rtl:
     design["files"] = [moved(path) for path in design["files"]]
     design["inc"] = [moved(path) for path in design["inc"]]
 for key in ("files", "inc", "data"):
