@@ -82,6 +82,19 @@ def put_back_groups(text, pins, donor_path):
     return text[:at] + "".join(templates) + text[at:]
 
 
+def drop_groups(text, pin, related):
+    start, end = pin_block(text, pin, "the view")
+    block = text[start:end]
+    groups = list(re.finditer(r"\n      timing\(\) \{\n        related_pin : \"" + re.escape(related)
+                              + r"\";\n.*?\n      \}", block, re.S))
+    if not groups:
+        sys.exit(f"pin {pin} has no timing group from {related}")
+    for group in reversed(groups):
+        block = block[:group.start()] + block[group.end():]
+    print(f"{pin}: {len(groups)} timing groups from {related} dropped")
+    return text[:start] + block + text[end:]
+
+
 def main():
     kind, name, value, source, target = sys.argv[1:6]
     text = pathlib.Path(source).read_text()
@@ -91,8 +104,10 @@ def main():
         text = move_pin(text, name, float(value))
     elif kind == "groups":
         text = put_back_groups(text, name.split(","), value)
+    elif kind == "drop":
+        text = drop_groups(text, name, value)
     else:
-        sys.exit(f"unknown fault {kind}: setup, move or groups")
+        sys.exit(f"unknown fault {kind}: setup, move, groups or drop")
     pathlib.Path(target).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(target).write_text(text)
 

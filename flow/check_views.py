@@ -52,6 +52,26 @@ RESET_CHECKS = {"max": ("recovery", "recovery_rising"), "min": ("removal", "remo
 # mode holds it, so that the reset passes its synchronizer
 CLEAR_CASE = {"func": "test_mode 0"}
 
+# Reset pins of the views with every reset arc (--full-resets), as the
+# bad-pixel ECO writes them: the clocks checked as recovery and removal,
+# and whether the reset gets clear or preset arcs. In shift mode the
+# pixel reset also reaches the clk_fab status synchronizer and the
+# outputs of its registers through the test bypass.
+FULL_RESETS = {
+    "func":  {"rst_fab_n": (("clk_fab",), True), "rst_pix_n": ((), True)},
+    "shift": {"rst_fab_n": (("clk_fab",), True), "rst_pix_n": (("clk_pix", "clk_fab"), True)},
+}
+FULL_CLEAR_CASE = {"func": "test_mode 0", "shift": "test_mode 1"}
+
+
+# Checked clocks and clear flag of each reset, from either table
+def reset_table(mode, full):
+    if full:
+        return FULL_RESETS[mode], FULL_CLEAR_CASE.get(mode, "")
+    table = {reset: (((clock,), False) if role == "checks" else ((), True))
+             for reset, (role, clock) in RESETS[mode].items()}
+    return table, CLEAR_CASE.get(mode, "")
+
 
 class Unreadable(Exception):
     pass
@@ -512,12 +532,14 @@ def check_timing(corner, arguments, model, def_pins, work):
 
     # With a mode, both sides of the port-level timing also report the
     # resets, which the reset items judge in place of the port items
-    resets = RESETS[arguments.mode] if arguments.mode else {}
+    resets, clear_case = reset_table(arguments.mode, arguments.full_resets) if arguments.mode else ({}, "")
     reset_timing = {}
     if resets:
         reset_timing = {"CHECK_RESET_PORTS": " ".join(resets),
-                        "CHECK_CLEAR_PORTS": " ".join(name for name, (role, _) in resets.items() if role == "clear"),
-                        "CHECK_CLEAR_CASE": CLEAR_CASE.get(arguments.mode, "")}
+                        "CHECK_CLEAR_PORTS": " ".join(name for name, (_, clears) in resets.items() if clears),
+                        "CHECK_CLEAR_CASE": clear_case}
+        if arguments.full_resets:
+            reset_timing["CHECK_RESET_BY_CLOCK"] = "1"
 
     # The block under its whole constraints, then under those that name
     # ports and clocks alone, which are all that the wrapper can carry
@@ -640,37 +662,40 @@ def check_resets(corner, resets, model, work):
     block_checks, block_clears = read_resets(work / f"{corner}_block_resets.txt")
     model_checks, model_clears = read_resets(work / f"{corner}_model_resets.txt")
 
-    for reset, (role, clock) in resets.items():
+    for reset, (clocks, clears) in resets.items():
         if reset not in model["pins"]:
             raise Unreadable(f"the Liberty has no pin {reset}")
         groups = timing_groups(model["pins"][reset]["text"])
         carried = sorted((key, value) for key, value in model_checks.items() if key[0] == reset)
 
-        if role == "checks":
-            wanted = {(clock, "recovery_rising"), (clock, "removal_rising")}
+        if clocks:
+            wanted = {(clock, check) for clock in clocks for check in ("recovery_rising", "removal_rising")}
             others = sorted({f"{kind} against {related}" for related, kind in groups if (related, kind) not in wanted})
+            missing = sorted(f"{kind} against {related}" for related, kind in wanted - set(groups))
             report(set(groups) >= wanted and not others, corner,
-                   f"{reset} Liberty groups: recovery_rising and removal_rising against {clock} alone"
+                   f"{reset} Liberty groups: recovery_rising and removal_rising against {' and '.join(clocks)} alone"
                    + (f", also {', '.join(others)}" if others else "")
-                   + ("" if set(groups) >= wanted else ", missing one of them"))
+                   + ("" if set(groups) >= wanted else
+                      ", missing one of them" if len(clocks) == 1 else f", missing {', '.join(missing)}"))
 
-            for kind, (name, _) in RESET_CHECKS.items():
-                block = block_checks.get((reset, clock, kind))
-                carried_here = model_checks.get((reset, clock, kind))
-                if block is None:
-                    report(False, corner, f"{reset} {name} against {clock}: the block has no check")
-                    continue
-                if carried_here is None:
-                    report(False, corner, f"{reset} {name} against {clock}: block {block[0]:.4f} ns, the model has no check")
-                    continue
-                difference = abs(carried_here[0] - block[0]) * 1000.0
-                roles = set(carried_here[1]) - {name}
-                report(difference <= TOLERANCE_PS and not roles, corner,
-                       f"{reset} {name} against {clock}: block {block[0]:.4f} ns over {sum(block[1].values())} endpoints "
-                       f"({listed(block[1])}), model {carried_here[0]:.4f} ns ({listed(carried_here[1])}), "
-                       f"difference {difference:.2f} ps")
+            for clock in clocks:
+                for kind, (name, _) in RESET_CHECKS.items():
+                    block = block_checks.get((reset, clock, kind))
+                    carried_here = model_checks.get((reset, clock, kind))
+                    if block is None:
+                        report(False, corner, f"{reset} {name} against {clock}: the block has no check")
+                        continue
+                    if carried_here is None:
+                        report(False, corner, f"{reset} {name} against {clock}: block {block[0]:.4f} ns, the model has no check")
+                        continue
+                    difference = abs(carried_here[0] - block[0]) * 1000.0
+                    roles = set(carried_here[1]) - {name}
+                    report(difference <= TOLERANCE_PS and not roles, corner,
+                           f"{reset} {name} against {clock}: block {block[0]:.4f} ns over {sum(block[1].values())} endpoints "
+                           f"({listed(block[1])}), model {carried_here[0]:.4f} ns ({listed(carried_here[1])}), "
+                           f"difference {difference:.2f} ps")
 
-            stray = [f"{key[2]} against {key[1]} ({listed(value[1])})" for key, value in carried if key[1] != clock]
+            stray = [f"{key[2]} against {key[1]} ({listed(value[1])})" for key, value in carried if key[1] not in clocks]
             report(not stray, corner, f"{reset}: no check in the model against another clock"
                    + (f": {', '.join(stray)}" if stray else ""))
         else:
@@ -679,7 +704,8 @@ def check_resets(corner, resets, model, work):
                    + (f": Liberty has {', '.join(f'{kind} against {related}' for related, kind in groups)}" if groups else "")
                    + (f"; model times {', '.join(f'{key[2]} against {key[1]}' for key, _ in carried)}" if carried else ""))
 
-            # Clear and preset arcs, output by output
+        # Clear and preset arcs, output by output
+        if clears:
             lib_outputs = {}
             for name, pin in model["pins"].items():
                 for related, kind in timing_groups(pin["text"]):
@@ -709,7 +735,7 @@ def check_resets(corner, resets, model, work):
 
         # Checks of the block that the view leaves out by design
         for (port, other, kind), (slack, counts) in sorted(block_checks.items()):
-            if port == reset and (role != "checks" or other != clock):
+            if port == reset and other not in clocks:
                 note(corner, f"{reset} {kind} against {other} in the block, {slack:.4f} ns over "
                              f"{sum(counts.values())} endpoints ({listed(counts)}), not in the view")
 
@@ -739,6 +765,8 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs a Tcl timing session")
     parser.add_argument("--work", required=True)
     parser.add_argument("--mode", choices=sorted(RESETS), help="judge the reset pins as the views of this mode carry them")
+    parser.add_argument("--full-resets", action="store_true",
+                        help="with --mode, judge every reset arc of the mode, as the bad-pixel ECO's views carry them")
     parser.add_argument("--target", default="views", help="make target that the headers name")
     for option in ("liberty", "spef", "sdc", "libs"):
         parser.add_argument(f"--{option}", action="append", metavar="CORNER=VALUE")

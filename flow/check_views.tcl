@@ -88,17 +88,28 @@ close $out
 if {[info exists ::env(CHECK_RESETS)]} {
   set resets [open $::env(CHECK_RESETS) w]
 
+  # With CHECK_RESET_BY_CLOCK each clock is searched alone. A model pin
+  # checked against two clocks has one endpoint for both, and its recovery
+  # and removal share the asynchronous path group, so a single search
+  # keeps only the worse clock.
+  set searches [list {}]
+  if {[info exists ::env(CHECK_RESET_BY_CLOCK)]} {
+    set searches [lmap clock [all_clocks] {list -to $clock}]
+  }
+
   foreach reset $::env(CHECK_RESET_PORTS) {
     foreach kind {max min} {
       set worst {}
       set counts {}
-      foreach end [find_timing_paths -from [get_ports $reset] -path_delay $kind \
-                     -group_path_count 100000 -endpoint_path_count 1] {
-        set clock [get_name [get_property $end endpoint_clock]]
-        set slack [get_property $end slack]
-        dict incr counts "$clock [$end check_role]"
-        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
-          dict set worst $clock $slack
+      foreach search $searches {
+        foreach end [find_timing_paths -from [get_ports $reset] {*}$search -path_delay $kind \
+                       -group_path_count 100000 -endpoint_path_count 1] {
+          set clock [get_name [get_property $end endpoint_clock]]
+          set slack [get_property $end slack]
+          dict incr counts "$clock [$end check_role]"
+          if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+            dict set worst $clock $slack
+          }
         }
       }
       dict for {clock slack} $worst {

@@ -10,16 +10,30 @@
 # Reset pins by mode
 # ====================================================================
 
-# A reset with checks keeps those against its own clock as recovery and
-# removal, and loses the rest. A reset that asserts asynchronously gives
-# up every check for clear or preset arcs to the outputs that it resets.
+# A reset keeps its checks against the clocks that it names as recovery
+# and removal, and loses the rest. With clear set, it also gets clear or
+# preset arcs to the outputs that it resets.
 set reset_pins [dict create \
-  func  {rst_fab_n {checks clk_fab} rst_pix_n {clear}} \
-  shift {rst_fab_n {checks clk_fab} rst_pix_n {checks clk_pix}}]
+  func  {rst_fab_n {checks clk_fab clear 0} rst_pix_n {checks {} clear 1}} \
+  shift {rst_fab_n {checks clk_fab clear 0} rst_pix_n {checks clk_pix clear 0}}]
+
+# VIEW_RESET_FULL=1 adds what the table above leaves out: the fabric
+# reset's clear arcs in both modes, and in shift mode the pixel reset's
+# check against clk_fab (the status synchronizer, reached through the
+# test bypass) and its clear arcs. The check against clk_fab ends on the
+# synchronizer's data input, but it times the reset's release like the
+# others, so it is written as recovery and removal too. The views of
+# release 1.4 and earlier are built without the variable.
+if {[info exists ::env(VIEW_RESET_FULL)] && $::env(VIEW_RESET_FULL) eq "1"} {
+  set reset_pins [dict create \
+    func  {rst_fab_n {checks clk_fab clear 1} rst_pix_n {checks {} clear 1}} \
+    shift {rst_fab_n {checks clk_fab clear 1} rst_pix_n {checks {clk_pix clk_fab} clear 1}}]
+}
 
 # Function mode holds test_mode low, so the pixel reset reaches the
-# outputs through its synchronizer and not through the test bypass
-set clear_case {test_mode 0}
+# outputs through its synchronizer and not through the test bypass.
+# Shift mode holds it high, as its constraints do.
+set clear_case [dict create func {test_mode 0} shift {test_mode 1}]
 
 set check_types {setup_rising recovery_rising hold_rising removal_rising}
 
@@ -184,6 +198,7 @@ dict for {reset role} [dict get $reset_pins $mode] {
 
 dict for {reset role} [dict get $reset_pins $mode] {
   lassign [pin_span $lines $reset] start end
+  set clocks [dict get $role checks]
   set kept {}
   set found {}
   foreach group [timing_groups $lines $start $end] {
@@ -191,9 +206,9 @@ dict for {reset role} [dict get $reset_pins $mode] {
     if {$type ni {setup_rising hold_rising}} {
       error "$model: $reset has a $type group against $related"
     }
-    if {[lindex $role 0] eq "checks" && $related eq [lindex $role 1]} {
+    if {$related in $clocks} {
       set check [dict get $check_types $type]
-      lappend found $check
+      lappend found "$related $check"
       set group_lines [lrange $lines $first $last]
       set type_line [lsearch -exact $group_lines "        timing_type : $type;"]
       lappend kept {*}[lreplace $group_lines $type_line $type_line "        timing_type : $check;"]
@@ -202,8 +217,10 @@ dict for {reset role} [dict get $reset_pins $mode] {
       puts "$reset $type against $related dropped"
     }
   }
-  if {[lindex $role 0] eq "checks" && ("recovery_rising" ni $found || "removal_rising" ni $found)} {
-    error "$model: $reset has no setup and hold against [lindex $role 1] to write as recovery and removal"
+  foreach clock $clocks {
+    if {"$clock recovery_rising" ni $found || "$clock removal_rising" ni $found} {
+      error "$model: $reset has no setup and hold against $clock to write as recovery and removal"
+    }
   }
 
   # Pin attributes, then the kept groups
@@ -213,13 +230,14 @@ dict for {reset role} [dict get $reset_pins $mode] {
   }
   set lines [concat [lrange $lines 0 $first_group-1] $kept [lrange $lines $end end]]
 
-  if {[lindex $role 0] ne "clear"} {
+  if {![dict get $role clear]} {
     continue
   }
 
   # The clear arcs are timed in the mode, without derates, as the model
   # holds its other arcs
-  set_case_analysis [lindex $clear_case 1] [get_ports [lindex $clear_case 0]]
+  lassign [dict get $clear_case $mode] case_port case_value
+  set_case_analysis $case_value [get_ports $case_port]
   unset_timing_derate
   set ::sta_preset_clear_arcs_enabled 1
 
