@@ -15,6 +15,28 @@
 #                                tie net
 #   move-to INSTANCE X Y         one cell moves to X Y um
 #   splice-spare NN              island NN's first flop joins a chain
+#   crowd-south COUNT            COUNT logic cells move into the south
+#                                pin area
+#
+# Metal-only ECO on the spare cells
+#
+#   eco-spares NN LANE LIST      island NN's first NOR2, MUX2 and flop
+#                                make a flag register for LANE's hit
+#                                register, and LIST is their change list
+#   use-spare INSTANCE           an unlisted spare's first input joins a
+#                                signal net
+#   retie INSTANCE PIN           PIN moves to the island's other tie kind
+#   gate-clock INSTANCE          a flop's clock moves to a gated branch
+#   unsplice INSTANCE            a flop in a chain leaves it
+#   splice-nearest INSTANCE      an unused spare flop joins the nearest
+#                                chain on its clock
+#
+# GDS (IN.gds OUT.gds)
+#
+#   move-instance CELL DX        the top's lowest placement of CELL
+#                                moves DX um
+#   move-shape LAYER DX          the top's lowest shape on LAYER (such as
+#                                10/0) moves DX um
 
 import re
 import sys
@@ -36,6 +58,7 @@ class Layout:
         self.die = None
         self.blockages = []
         self.components = {}
+        self.pins = {}
         self.nets = {}
         self.connections = {}
         self.changed = set()
@@ -47,12 +70,18 @@ class Layout:
                 self.dbu = int(text.split()[3])
             elif text.startswith("DIEAREA"):
                 self.die = [int(value) for value in re.findall(r"-?\d+", text)][:4]
-            elif re.match(r"^(COMPONENTS|NETS|BLOCKAGES) \d+ ;$", text):
+            elif re.match(r"^(COMPONENTS|NETS|BLOCKAGES|PINS) \d+ ;$", text):
                 section = text.split()[0]
             elif text.startswith("END ") and text[4:] == section:
                 section = None
             elif section == "COMPONENTS" and text.startswith("- "):
                 self.components[text.split()[1]] = number
+            elif section == "PINS":
+                if text.startswith("- "):
+                    pin = text.split()[1]
+                match = PLACEMENT.search(text)
+                if match:
+                    self.pins[pin] = (int(match.group(2)), int(match.group(3)))
             elif section == "BLOCKAGES" and "RECT" in text:
                 self.blockages.append([int(value) for value in re.findall(r"-?\d+", text.split("RECT", 1)[1])][:4])
             elif section == "NETS":
@@ -147,6 +176,9 @@ class Layout:
 
     def master(self, instance):
         return self.lines[self.component(instance)].split()[2]
+
+    def fixed(self, instance):
+        return "+ FIXED" in self.lines[self.component(instance)]
 
     def remove_component(self, instance):
         self.lines[self.component(instance)] = None
@@ -348,6 +380,256 @@ def splice_spare(layout, island):
     fail("no chain link found")
 
 
+def crowd_south(layout, count):
+    south = [x for x, y in layout.pins.values() if y - layout.die[1] < layout.dbu]
+    if not south:
+        fail("no south pin")
+    x = sorted(south)[len(south) // 2]
+    y = layout.die[1] + 20 * layout.dbu
+    moved = [name for name in sorted(layout.components)
+             if re.match(r"^_\d+_$", name) and not layout.fixed(name)][:int(count)]
+    if len(moved) < int(count):
+        fail("only %d movable logic cells" % len(moved))
+    for name in moved:
+        layout.set_place(name, x, y)
+    return "%d cells moved to %g %g um, %s to %s" % (len(moved), x / layout.dbu, y / layout.dbu, moved[0], moved[-1])
+
+
+# ====================================================================
+# Metal-only ECO on the spare cells
+# ====================================================================
+
+def distance(layout, first, second):
+    ax, ay = layout.place(first)
+    bx, by = layout.place(second)
+    return abs(ax - bx) + abs(ay - by)
+
+
+def tie_net(layout, island, kind, room=1):
+    pin = "L_LO" if kind == "tielo" else "L_HI"
+    for name in sorted(layout.connections):
+        connections = layout.connections[name]
+        if any(p == pin and re.match(r"^spare_%s_%s_\d+$" % (island, kind), i) for i, p in connections) \
+                and len(connections) - 1 + room <= 8:
+            return name
+    fail("island %s has no %s net with room for %d pins" % (island, kind, room))
+
+
+# Chain links that run straight from a Q to a scan input, with the flop
+# of that scan input
+def chain_links(layout):
+    links = []
+    for name, connections in layout.connections.items():
+        drivers = [pair for pair in connections if pair[1] == "Q"]
+        for instance, pin in connections:
+            if pin == "SCD" and drivers and not instance.startswith("spare_"):
+                links.append((name, instance))
+    return links
+
+
+def clock_nets(layout):
+    clocks = {}
+    for name, connections in layout.connections.items():
+        for instance, pin in connections:
+            if pin == "CLK":
+                clocks[instance] = name
+    return clocks
+
+
+# The chain link nearest to a flop on the flop's own clock, named by the
+# clock nets' ends (clk_pix, clk_fab)
+def nearest_link(layout, flop, clocks):
+    domain = clocks[flop].rsplit("_", 2)[-2:]
+    links = [(distance(layout, flop, instance), net, instance) for net, instance in chain_links(layout)
+             if clocks.get(instance, "").rsplit("_", 2)[-2:] == domain]
+    if not links:
+        fail("no chain link on the clock of %s" % flop)
+    return min(links)[1:]
+
+
+def eco_spares(layout, island, lane, change_list):
+    nor = "spare_%s_nor_0" % island
+    mux = "spare_%s_mux_0" % island
+    flop = "spare_%s_flop_0" % island
+    for cell in (nor, mux, flop):
+        layout.component(cell)
+    sorter = "g_sorter\\[%s\\].u_sorter.pixel_out\\[%%d\\]$_DFF_P_" % lane
+    bits = [sorter % bit for bit in (0, 1)]
+    hit = "u_defect_compare.hit\\[%s\\]$_DFF_P_" % lane
+    for cell in bits + [hit]:
+        layout.component(cell)
+        if cell in bits and layout.net_of(cell, "Q_N") is not None:
+            fail("%s/Q_N is already connected" % cell)
+
+    clocks = clock_nets(layout)
+    domain = clocks[flop].rsplit("_", 2)[-2:]
+    link, after = nearest_link(layout, flop, clocks)
+
+    # The reset net of the nearest flop on that domain that has a reset,
+    # past the synchronizers
+    resets = [(distance(layout, flop, instance), net) for net, connections in layout.connections.items()
+              if not any(pin in ("L_HI", "L_LO") or "sync" in instance for instance, pin in connections)
+              for instance, pin in connections
+              if pin == "RESET_B" and clocks.get(instance, "").rsplit("_", 2)[-2:] == domain]
+    if not resets:
+        fail("no reset net on the clock of %s" % flop)
+    reset = min(resets)[1]
+    scan_enable = layout.net_of(after, "SCE")
+    old_d = layout.net_of(hit, "D")
+
+    def move(instance, pin, target):
+        layout.move_connection(instance, pin, layout.net_of(instance, pin), target)
+
+    # Flag term from the two bits' unloaded Q_N
+    move(nor, "A", None)
+    move(nor, "B", None)
+    layout.add_net("eco_%s_bit0_n" % island, [(bits[0], "Q_N"), (nor, "A")])
+    layout.add_net("eco_%s_bit1_n" % island, [(bits[1], "Q_N"), (nor, "B")])
+    move(flop, "D", None)
+    layout.add_net("eco_%s_flag_d" % island, [(nor, "Y"), (flop, "D")])
+
+    # Flag register on the reset, scan enable and chain
+    move(flop, "RESET_B", reset)
+    move(flop, "SCE", scan_enable)
+    move(flop, "SCD", link)
+    layout.move_connection(after, "SCD", link, None)
+
+    # Hit register's D through the MUX2, tie-low when flagged
+    move(mux, "S", None)
+    layout.add_net("eco_%s_flag" % island, [(flop, "Q"), (after, "SCD"), (mux, "S")])
+    move(mux, "A0", old_d)
+    layout.move_connection(hit, "D", old_d, None)
+    layout.add_net("eco_%s_hit_d" % island, [(mux, "X"), (hit, "D")])
+
+    with open(change_list, "w") as handle:
+        handle.write("cell\tmaster\tisland\tlane\tfunction\n")
+        handle.write("%s\t%s\t%s\t%s\tNOR of pixel_out Q_N bits 1:0\n" % (nor, layout.master(nor), island, lane))
+        handle.write("%s\t%s\t%s\t%s\tflag register, chain link before %s\n"
+                     % (flop, layout.master(flop), island, lane, after.replace("\\", "")))
+        handle.write("%s\t%s\t%s\t%s\thit D, tie-low when flagged\n" % (mux, layout.master(mux), island, lane))
+    return "%s, %s and %s in use for lane %s: chain net %s before %s, reset net %s, scan enable %s; list %s" % (
+        nor, mux, flop, lane, link, after, reset, scan_enable, change_list)
+
+
+# An unused spare flop joins the nearest link of a chain on its own
+# clock, with that link's scan enable, so that the chain still shifts
+def splice_nearest(layout, flop):
+    if layout.net_of(flop, "Q") is not None:
+        fail("%s/Q is already connected" % flop)
+    link, after = nearest_link(layout, flop, clock_nets(layout))
+    layout.move_connection(flop, "SCE", layout.net_of(flop, "SCE"), layout.net_of(after, "SCE"))
+    layout.move_connection(flop, "SCD", layout.net_of(flop, "SCD"), link)
+    layout.move_connection(after, "SCD", link, None)
+    layout.add_net("spare_splice", [(flop, "Q"), (after, "SCD")])
+    return "%s put on the chain between net %s and %s" % (flop, link, after)
+
+
+# The first input moves onto the D net of the nearest functional flop
+def use_spare(layout, instance):
+    pins = [pin for pin in ("A", "A0", "A1", "D") if layout.net_of(instance, pin) is not None]
+    if not pins:
+        fail("%s has no input to move" % instance)
+    flops = [name for name in layout.components
+             if layout.master(name) == "sg13g2_sdfrbp_1" and not name.startswith("spare_")]
+    target_flop = min(flops, key=lambda name: distance(layout, instance, name))
+    target = layout.net_of(target_flop, "D")
+    source = layout.net_of(instance, pins[0])
+    layout.move_connection(instance, pins[0], source, target)
+    return "%s/%s moved from %s to %s, the D net of %s" % (instance, pins[0], source, target, target_flop)
+
+
+def retie(layout, instance, pin):
+    island = re.match(r"^spare_(\d\d)_", instance)
+    if not island:
+        fail("%s is no spare cell" % instance)
+    source = layout.net_of(instance, pin)
+    if source is None:
+        fail("%s/%s is on no net" % (instance, pin))
+    tie = "tielo" if any(p == "L_HI" for _, p in layout.connections[source]) else "tiehi"
+    target = tie_net(layout, island.group(1), tie)
+    layout.move_connection(instance, pin, source, target)
+    return "%s/%s moved from %s to %s" % (instance, pin, source, target)
+
+
+# The clock moves to the smallest branch behind a clock gate of the same
+# clock, so that its chain keeps a single clock
+def gate_clock(layout, instance):
+    source = layout.net_of(instance, "CLK")
+    clocks = clock_nets(layout)
+    domain = source.rsplit("_", 2)[-2:]
+    gated = sorted((len(connections), name) for name, connections in layout.connections.items()
+                   for gate, pin in connections
+                   if pin == "GCLK" and clocks.get(gate, "").rsplit("_", 2)[-2:] == domain)
+    if not gated:
+        fail("no gated branch of the clock of %s" % instance)
+    target = gated[0][1]
+    layout.move_connection(instance, "CLK", source, target)
+    return "%s/CLK moved from %s to %s" % (instance, source, target)
+
+
+# The link before the flop drives the next scan input again, and the
+# flop's scan input goes back to a tie-low of its island
+def unsplice(layout, instance):
+    island = re.match(r"^spare_(\d\d)_", instance)
+    before = layout.net_of(instance, "SCD")
+    after = layout.net_of(instance, "Q")
+    if before is None or after is None:
+        fail("%s is in no chain" % instance)
+    nexts = [pair for pair in layout.connections[after] if pair[1] == "SCD"]
+    if not nexts:
+        fail("%s/Q drives no scan input" % instance)
+    for pair in nexts:
+        layout.move_connection(pair[0], pair[1], after, before)
+    target = tie_net(layout, island.group(1), "tielo") if island else None
+    layout.move_connection(instance, "SCD", before, target)
+    return "%s taken off the chain: %s now drives %s" % (instance, before, " ".join("%s/%s" % pair for pair in nexts))
+
+
+# ====================================================================
+# GDS
+# ====================================================================
+
+def gds_top(layout):
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail("%d top cells" % len(tops))
+    return tops[0]
+
+
+def move_instance(layout, cell, dx):
+    import klayout.db as db
+    top = gds_top(layout)
+    target = layout.cell_by_name(cell)
+    placements = [instance for instance in top.each_inst() if instance.cell_index == target]
+    if not placements:
+        fail("the top places no %s" % cell)
+    instance = min(placements, key=lambda item: (item.trans.disp.y, item.trans.disp.x))
+    before = instance.trans.disp
+    instance.transform(db.Trans(db.Vector(round(float(dx) / layout.dbu), 0)))
+    return "%s at %g %g um moved %s um" % (cell, before.x * layout.dbu, before.y * layout.dbu, dx)
+
+
+def move_shape(layout, layer, dx):
+    import klayout.db as db
+    top = gds_top(layout)
+    number, datatype = (int(value) for value in layer.split("/"))
+    index = layout.find_layer(db.LayerInfo(number, datatype))
+    if index is None:
+        fail("no layer %s" % layer)
+    shapes = [shape for shape in top.shapes(index).each() if not shape.is_text()]
+    if not shapes:
+        fail("the top has no shape on %s" % layer)
+    shape = min(shapes, key=lambda item: (item.bbox().bottom, item.bbox().left, item.bbox().right, item.bbox().top))
+    box = shape.bbox()
+    shape.transform(db.Trans(db.Vector(round(float(dx) / layout.dbu), 0)))
+    return "%s shape %s moved %s um" % (layer, box, dx)
+
+
+GDS_CASES = {
+    "move-instance":  (move_instance, 2),
+    "move-shape":     (move_shape, 2),
+}
+
 CASES = {
     "extra-load":     (extra_load, 1),
     "move-pin-cell":  (move_pin_cell, 2),
@@ -357,12 +639,26 @@ CASES = {
     "tie-clock":      (tie_clock, 1),
     "move-to":        (move_to, 3),
     "splice-spare":   (splice_spare, 1),
+    "crowd-south":    (crowd_south, 1),
+    "eco-spares":     (eco_spares, 3),
+    "use-spare":      (use_spare, 1),
+    "retie":          (retie, 2),
+    "gate-clock":     (gate_clock, 1),
+    "unsplice":       (unsplice, 1),
+    "splice-nearest": (splice_nearest, 1),
 }
 
-if len(sys.argv) < 4 or sys.argv[3] not in CASES or len(sys.argv) != 4 + CASES[sys.argv[3]][1]:
-    fail("usage: break_def.py IN.def OUT.def CASE ARGUMENTS, CASE one of " + ", ".join(CASES))
+gds = len(sys.argv) > 1 and sys.argv[1].endswith(".gds")
+cases = GDS_CASES if gds else CASES
+if len(sys.argv) < 4 or sys.argv[3] not in cases or len(sys.argv) != 4 + cases[sys.argv[3]][1]:
+    fail("usage: break_def.py IN OUT CASE ARGUMENTS, CASE one of " + ", ".join(list(CASES) + list(GDS_CASES)))
 source, target, case = sys.argv[1:4]
-layout = Layout(source)
-done = CASES[case][0](layout, *sys.argv[4:])
+if gds:
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(source)
+else:
+    layout = Layout(source)
+done = cases[case][0](layout, *sys.argv[4:])
 layout.write(target)
 print("break_def: %s: %s" % (case, done))

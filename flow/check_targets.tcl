@@ -335,6 +335,58 @@ check pin-sides {
 }
 
 # ====================================================================
+# Change list of a metal-only ECO
+# ====================================================================
+
+# An ECO on the spare cells lists each cell that it connects
+# (CE_ECO_CELLS, a tab-separated file with the header below). The cells
+# keep their names, so the spare and chain items take the used ones
+# from their connections and hold them to this list.
+proc read_change_list {path} {
+  set handle [open $path]
+  set lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  if {[lindex $lines 0] ne "cell\tmaster\tisland\tlane\tfunction"} {
+    error "$path: the header is not cell, master, island, lane, function"
+  }
+  set listed {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line "\t"]
+    lassign $fields name master island lane function
+    if {[llength $fields] != 5 || ![regexp {^spare_(\d\d)_([a-z]+)_\d+$} $name -> name_island kind]
+        || $island ne $name_island || ![string is digit -strict $lane] || [string trim $function] eq ""} {
+      error "$path:$number: unparsed row: $line"
+    }
+    if {[dict exists $listed $name]} {
+      error "$path:$number: $name listed twice"
+    }
+    dict set listed $name [dict create master $master island $island kind $kind lane $lane]
+  }
+  if {[dict size $listed] == 0} {
+    error "$path lists no cell"
+  }
+  return $listed
+}
+
+set eco_mode [info exists ::env(CE_ECO_CELLS)]
+set eco_cells {}
+set eco_error ""
+if {$eco_mode && [catch {read_change_list $::env(CE_ECO_CELLS)} eco_cells]} {
+  set eco_error $eco_cells
+  set eco_cells {}
+}
+
+# An unreadable list fails every item that needs it
+proc listed_cells {} {
+  if {$::eco_error ne ""} {
+    error $::eco_error
+  }
+  return $::eco_cells
+}
+
+# ====================================================================
 # Scan chains
 # ====================================================================
 
@@ -374,6 +426,38 @@ proc clock_root_walk {net} {
       return ""
     }
     set net $next
+  }
+  return ""
+}
+
+# Clock port of a net through buffers and inverters alone, or nothing
+# where a clock gate or any other cell stands on the way
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
   return ""
 }
@@ -420,9 +504,20 @@ check chains {
   set spares_apart [info exists ::env(CE_SPARE_ISLANDS)]
   set flops {}
   set spare_flops {}
+
+  # Spare flops of the change list are functional scan flops
+  set in_use {}
+  if {$eco_mode} {
+    dict for {name listed} [listed_cells] {
+      if {[dict get $listed kind] eq "flop"} {
+        dict set in_use $name 1
+      }
+    }
+  }
+
   foreach inst $cells {
     if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
-      if {$spares_apart && [regexp {^spare_\d+_flop_\d+$} [$inst getName]]} {
+      if {$spares_apart && [regexp {^spare_\d+_flop_\d+$} [$inst getName]] && ![dict exists $in_use [$inst getName]]} {
         dict set spare_flops [$inst getName] 0
       } else {
         dict set flops [$inst getName] 0
@@ -499,9 +594,11 @@ check chains {
     if {$last ne "" && [string match $::env(CE_SYNC_FIRST) [$last getName]]} {
       lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
     }
-    # Chains stitched by location have short links
+    # Chains stitched by location have short links. A metal-only ECO
+    # moves no flop, so its links were judged on the base's placement
+    # and are only reported.
     set link [expr {$length > 1 ? $wire / ($length - 1) : 0.0}]
-    if {$link > $::env(CE_SCAN_MAX_LINK)} {
+    if {$link > $::env(CE_SCAN_MAX_LINK) && !$eco_mode} {
       lappend problems [format "chain %d links average %.0f um" $chain $link]
     }
     lappend lengths [format "%d:%s:%d:%.0fum" $chain [lindex $domains 0] $length $link]
@@ -519,6 +616,19 @@ check chains {
       incr chained $seen
     }
     set spares "spare flops counted apart [dict size $spare_flops], on a chain $chained; "
+  }
+  if {$eco_mode} {
+    foreach name [dict keys $in_use] {
+      if {![dict exists $flops $name]} {
+        lappend problems "listed spare flop $name is not in the layout"
+      } elseif {![dict get $flops $name]} {
+        lappend problems "listed spare flop $name is in no chain"
+      }
+    }
+    set spares "listed spare flops [dict size $in_use] counted as scan flops, unused spare flops counted apart [dict size $spare_flops], on a chain $chained; "
+    foreach problem $problems {
+      puts "  chains: $problem"
+    }
   }
   result chains [expr {[llength $problems] == 0 && $missed == 0 && $other_flops == 0 && [llength $lengths] == $::env(CE_SCAN_CHAINS)}] \
     "[dict size $flops] scan flops, $missed outside a chain, $other_flops other flops; chain:clock:flops:mean link $lengths; $spares[lrange $problems 0 3]"
@@ -945,6 +1055,49 @@ if {[info exists ::env(CE_SPARE_ISLANDS)]} {
       error "no spare island (spare_NN_KIND_K) in the layout"
     }
   }
+
+  # A spare is in use where an output drives a load or an input is off
+  # the tie nets of its island. A flop's clock and an open input do not
+  # count.
+  proc spare_uses {island kind inst} {
+    set name [$inst getName]
+    if {![info exists ::spare_use_cache($name)]} {
+      set uses {}
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ($kind eq "flop" && $pin eq "CLK")} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            lappend uses "$pin drives [$net getName]"
+          }
+        } elseif {[$iterm isInputSignal]} {
+          set driver [net_driver $net]
+          if {$driver eq "" || ![regexp "^spare_${island}_tie(lo|hi)_\\d+$" [$driver getName]]} {
+            lappend uses "$pin on [$net getName]"
+          }
+        }
+      }
+      set ::spare_use_cache($name) $uses
+    }
+    return $::spare_use_cache($name)
+  }
+
+  proc in_use {island kind inst} {
+    return [expr {$::eco_mode && $kind ni {tielo tiehi} && [llength [spare_uses $island $kind $inst]] > 0}]
+  }
+
+  proc kind_counts {counts} {
+    set text {}
+    foreach kind [dict keys $::spare_kinds] {
+      if {[dict exists $counts $kind]} {
+        lappend text "$kind [dict get $counts $kind]"
+      }
+    }
+    return [join $text ", "]
+  }
 }
 
 # Islands against the planned count, their kinds, counts and masters
@@ -980,6 +1133,66 @@ if {[info exists ::env(CE_SPARE_ISLANDS)]} {
   }
 }
 
+# The spare cells in use are exactly the listed ones, with the listed
+# masters, and no input of a used cell is left open
+if {[info exists ::env(CE_ECO_CELLS)]} {
+  check spare-use {
+    no_islands
+    set listed [listed_cells]
+    set wrong {}
+    set seen {}
+    set used {}
+    set lanes {}
+    set left {}
+    dict for {island members} $islands {
+      foreach member $members {
+        lassign $member kind inst
+        set name [$inst getName]
+        dict set seen $name 1
+        if {$kind in {tielo tiehi}} {
+          if {[dict exists $listed $name]} {
+            lappend wrong "$name listed, but a tie cell"
+          }
+          continue
+        }
+        set uses [spare_uses $island $kind $inst]
+        if {![dict exists $listed $name]} {
+          if {[llength $uses]} {
+            lappend wrong "$name in use but not listed: [join [lrange $uses 0 2] {, }]"
+          } else {
+            dict incr left $kind
+          }
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {$master ne [dict get $listed $name master]} {
+          lappend wrong "$name is $master, listed as [dict get $listed $name master]"
+        }
+        if {[llength $uses] == 0} {
+          lappend wrong "$name listed, but on its ties alone"
+          dict incr left $kind
+          continue
+        }
+        dict incr used $kind
+        dict incr lanes [dict get $listed $name lane]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            lappend wrong "$name/[[$iterm getMTerm] getName] open"
+          }
+        }
+      }
+    }
+    foreach name [dict keys $listed] {
+      if {![dict exists $seen $name]} {
+        lappend wrong "$name listed, but no island cell"
+      }
+    }
+    set lane_text [join [lmap lane [lsort -integer [dict keys $lanes]] {string cat [dict get $lanes $lane] " in lane " $lane}] ", "]
+    result spare-use [expr {[llength $wrong] == 0}] \
+      "[dict size $listed] cells listed in $::env(CE_ECO_CELLS); in use: [kind_counts $used]; by lane: $lane_text; unused: [kind_counts $left]; wrong: [offenders spare-use $wrong]"
+  }
+}
+
 # Every input of a spare cell on a tie net of its own island, the
 # flops' resets high and the rest low, at most 8 pins a tie net. The
 # flops' clocks are the next item's.
@@ -990,9 +1203,14 @@ if {[info exists ::env(CE_SPARE_ISLANDS)]} {
     set tied 0
     set tie_nets 0
     set most 0
+    set used 0
     dict for {island members} $islands {
       foreach member $members {
         lassign $member kind inst
+        if {[in_use $island $kind $inst]} {
+          incr used
+          continue
+        }
         if {$kind in {tielo tiehi}} {
           set output [$inst findITerm [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}]]
           set net [$output getNet]
@@ -1045,8 +1263,9 @@ if {[info exists ::env(CE_SPARE_ISLANDS)]} {
         }
       }
     }
+    set apart [expr {$eco_mode ? "$used cells in use judged by spare-use; " : ""}]
     result spare-ties [expr {[llength $wrong] == 0}] \
-      "$tied spare inputs on their island's tie nets, $tie_nets tie nets, at most $most pins on one (limit 8); wrong: [offenders spare-ties $wrong]"
+      "$tied spare inputs on their island's tie nets, $tie_nets tie nets, at most $most pins on one (limit 8); ${apart}wrong: [offenders spare-ties $wrong]"
   }
 }
 
@@ -1057,6 +1276,7 @@ if {[info exists ::env(CE_SPARE_ISLANDS)]} {
     no_islands
     set wrong {}
     set domains {}
+    set used 0
     dict for {island members} $islands {
       foreach member $members {
         lassign $member kind inst
@@ -1070,6 +1290,22 @@ if {[info exists ::env(CE_SPARE_ISLANDS)]} {
         } else {
           dict incr domains $root
         }
+
+        # A used flop replaces a pixel register on the ungated clock
+        if {[in_use $island $kind $inst]} {
+          incr used
+          set driver [net_driver $net]
+          if {$net eq "NULL" || [llength [$net getBTerms]] || $driver eq "" || [string match pin_cell_* [$driver getName]]
+              || [ungated_root $net] ne "clk_pix"} {
+            lappend wrong "[$inst getName]/CLK in use on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not an ungated clk_pix leaf"
+          }
+          set output [[$inst findITerm Q] getNet]
+          if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+            lappend wrong "[$inst getName]/Q in use, drives nothing"
+          }
+          continue
+        }
+
         foreach pin {Q Q_N} {
           set output [$inst findITerm $pin]
           set net [$output getNet]
@@ -1079,8 +1315,9 @@ if {[info exists ::env(CE_SPARE_ISLANDS)]} {
         }
       }
     }
+    set apart [expr {$eco_mode ? "$used in use, each held to an ungated clk_pix leaf and a load on Q; " : ""}]
     result spare-clocks [expr {[llength $wrong] == 0 && [dict size $domains] > 0}] \
-      "spare flops by clock: $domains; tied, floating, off a tree or driving: [offenders spare-clocks $wrong]"
+      "spare flops by clock: $domains; ${apart}tied, floating, off a tree or driving: [offenders spare-clocks $wrong]"
   }
 }
 

@@ -186,6 +186,27 @@ def trace_chain(netlist, chain):
 
 
 # ====================================================================
+# Change list of a metal-only ECO
+# ====================================================================
+
+# The flops among the spare cells that the ECO connects. Every row must
+# parse, under the header below.
+def read_used_spares(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != "cell\tmaster\tisland\tlane\tfunction":
+        raise SystemExit(f"{path}: the header is not cell, master, island, lane, function")
+    flops = set()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 5 or not re.match(r"spare_\d\d_[a-z]+_\d+$", fields[0]):
+            raise SystemExit(f"{path}:{number}: unparsed row: {line}")
+        if fields[1] == SCAN_FLOP:
+            flops.add(fields[0])
+    return flops
+
+
+# ====================================================================
 # Main
 # ====================================================================
 
@@ -195,7 +216,11 @@ def main():
     parser.add_argument("include", help="SystemVerilog include to write")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--spares", help="name pattern of spare flops, counted apart when in no chain")
+    parser.add_argument("--used-spares", help="change list of a metal-only ECO, whose spare flops are chain flops")
     args = parser.parse_args()
+    if args.used_spares and not args.spares:
+        raise SystemExit("--used-spares needs --spares")
+    used = read_used_spares(args.used_spares) if args.used_spares else set()
 
     outputs = read_outputs(args.models)
     netlist = read_netlist(args.netlist, outputs)
@@ -205,6 +230,9 @@ def main():
         raise SystemExit("netlist has no matching scan_in and scan_out buses")
 
     scan_flops = {name for name, cell in netlist.cells.items() if cell == SCAN_FLOP}
+    missing = sorted(used - scan_flops)
+    if missing:
+        raise SystemExit(f"listed spare flops not in the netlist as {SCAN_FLOP}: {', '.join(missing)}")
     other_flops = sorted(name for name, cell in netlist.cells.items()
                          if re.match(r"sg13g2_\w*df\w*_\d+$", cell) and cell != SCAN_FLOP)
 
@@ -228,6 +256,8 @@ def main():
         for name in flops:
             if name in chained:
                 problem = problem or f"{name} also in chain {chained[name]}"
+            if args.used_spares and name not in used and fnmatch.fnmatchcase(name, args.spares):
+                problem = problem or f"unused spare flop {name} in the chain"
             chained[name] = chain
         lengths.append(-1 if problem else len(flops))
         traced.append(len(flops))
@@ -241,7 +271,7 @@ def main():
     # Unused spare flops (--spares) stand outside the chains by design and
     # are counted apart; a spare that a fix has put on a chain counts as
     # any chained flop
-    spares = sorted(name for name in scan_flops - set(chained)
+    spares = sorted(name for name in scan_flops - set(chained) - used
                     if args.spares and fnmatch.fnmatchcase(name, args.spares))
     scan_flops -= set(spares)
     unchained = sorted(scan_flops - set(chained))
@@ -249,6 +279,9 @@ def main():
           f"{len(other_flops)} flops of other cells")
     if args.spares:
         print(f"{len(spares)} unused spare flops ({args.spares}) counted apart")
+    if args.used_spares:
+        print(f"{len(used)} spare flops of {args.used_spares} counted as chain flops, "
+              f"{len(used & set(chained))} of them in a chain")
     for name in unchained[:8]:
         print(f"  in no chain: {name}")
     for name in other_flops[:8]:
