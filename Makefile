@@ -412,3 +412,4 @@ include eco/eco.mk
 include grade/grade_140.mk
 include compact/compact.mk
 include spare/spare.mk
+include eco/bad_pixel.mk
