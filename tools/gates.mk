@@ -54,11 +54,12 @@ endef
 # Scan shift through every chain
 # ====================================================================
 
-# $(1) run folder, $(2) netlist
+# $(1) run folder, $(2) netlist. SCAN_USED_SPARES names the change list
+# of a metal-only ECO, whose spare flops stand in the chains.
 define scan_chains
 	mkdir -p $(1)
 	python3 $(GATES_TESTS)/scan_chains.py $(2) $(1)/scan_chains.svh $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') \
-	  --models $(CELL_MODELS) $(MACRO_MODELS) > $(1)/chains.log 2>&1 \
+	  $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES)) --models $(CELL_MODELS) $(MACRO_MODELS) > $(1)/chains.log 2>&1 \
 	  || { cat $(1)/chains.log; echo "SCAN FAIL"; false; }
 endef
 
