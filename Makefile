@@ -345,45 +345,50 @@ routed: $(RESULTS)/6_final.odb
 power-sources: $(RESULTS)/6_final.odb
 	python3 flow/power_sources.py $(RESULTS)/6_final.def signoff/compare_engine_power.toml
 
-# Continuous integration. Release 1.0's layout and the ECO of release
-# 1.1 (eco/eco.mk) come first, since the later layouts read release
-# 1.1's routed DEF. Three lanes then run side by side, each a make of
-# its own, with the layouts at their pinned NUM_CORES and each sign-off
-# run at CI_SIGNOFF_CORES: the function levels of releases 1.0 and 1.1;
-# release 1.0's placed and routed checks, the ECO's equivalence and the
-# speed grade (grade/grade_140.mk) to GDS with its early and routed
-# sign-off runs and its equivalence; the compact derivative
-# (compact/compact.mk) the same way; and the spare-cell base
-# (spare/spare.mk) the same way. Four lanes of four sign-off threads
-# keep to the machine's cores. The release hashes of 1.0 to 1.3 are
-# checked last.
+# Continuous integration. Release 1.0's layout, the ECO of release 1.1
+# (eco/eco.mk), the spare-cell base (spare/spare.mk) and release 1.5's
+# patched copy and its synthesis come first, since the later layouts
+# read their routed DEFs and two lanes read the copy. Four lanes then run
+# side by side, each a make of its own, with the layouts at their pinned
+# NUM_CORES and each sign-off run at CI_SIGNOFF_CORES: the function
+# levels of releases 1.0, 1.1 and 1.5 with the patched benches on the
+# earlier RTL; release 1.0's placed and routed checks and the ECO's
+# equivalence; the base's early and routed sign-off runs and its
+# equivalence; and the metal-only ECO of release 1.5 (eco/bad_pixel.mk)
+# from its patched copy to GDS with its DEF and mask compares, early and
+# routed sign-off runs with the frozen base and the goals, and its
+# equivalence. Four lanes of four sign-off threads keep to the machine's
+# cores. The release hashes of 1.0, 1.1, 1.4 and 1.5 are checked last.
+# The speed grade and the compact derivative (releases 1.2 and 1.3) are
+# built and signed off by make signoff alone.
 CI_SIGNOFF_CORES = 4
 CI_LANE = $(MAKE) -j1 --no-print-directory SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 ci:
-	$(CI_LANE) model-test final eco-cases eco-model-test eco-layout
-	$(MAKE) --no-print-directory -j4 ci-lane-function ci-lane-release ci-lane-compact ci-lane-spare
-	$(CI_LANE) check-release check-release-1-1 check-release-1-2 check-release-1-3
+	$(CI_LANE) model-test final eco-cases eco-model-test eco-layout spare-final bad-copy bad-synth
+	$(MAKE) --no-print-directory -j4 ci-lane-function ci-lane-release ci-lane-spare ci-lane-bad
+	$(CI_LANE) check-release check-release-1-1 check-release-1-4 check-release-1-5
 
 ci-lane-function:
-	$(CI_LANE) function eco-function eco-bench-released
+	$(CI_LANE) function eco-function eco-bench-released bad-cases bad-model-test bad-bench-released
 
 ci-lane-release:
 	$(CI_LANE) check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim \
-	  eco-equiv grade-final grade-early grade-routed grade-equiv
-
-ci-lane-compact:
-	$(CI_LANE) compact-check-pin-table compact-final compact-check compact-early compact-routed compact-equiv
+	  eco-equiv
 
 ci-lane-spare:
-	$(CI_LANE) spare-check-pin-table spare-final spare-check spare-early spare-routed spare-equiv
+	$(CI_LANE) spare-check-pin-table spare-check spare-early spare-routed spare-equiv
 
-.PHONY: ci-lane-function ci-lane-release ci-lane-compact ci-lane-spare
+ci-lane-bad:
+	$(CI_LANE) bad-layout bad-check-def bad-check-goals bad-check-gds bad-early bad-routed bad-equiv
+
+.PHONY: ci-lane-function ci-lane-release ci-lane-spare ci-lane-bad
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
 # the project's own checks, for release 1.0, the ECO of 1.1, the speed
-# grade, the compact derivative and the spare-cell base
-signoff: signoff-release signoff-eco signoff-grade signoff-compact signoff-spare
+# grade, the compact derivative, the spare-cell base and the metal-only
+# ECO of release 1.5
+signoff: signoff-release signoff-eco signoff-grade signoff-compact signoff-spare signoff-bad
 
 signoff-release: final check check-clocks views check-views check-netlists scan-sim x-sim equiv check-release
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
