@@ -583,3 +583,132 @@ stated figure of 75 um, with the reason in flow/config_spare.mk. The
 islands came to 64, with 1,152 cells and about 18,700 um2, above B4's
 figures, because the standard-cell room lies in bands between the macro
 rows. The next metal-only change, B4's last cover, has not been made.
+
+10. Metal-only ECO
+==================
+
+Release 1.5 makes a pixel under test at code 255 never hit
+(specification, section 2.5), as a metal-only ECO on release 1.4's
+routed database with the spare cells of the base. Its plan (Compare
+engine architecture, section 13) was reviewed once, against the
+requirements, the plan and the released project (release 1.4), before
+the work. The change of the RTL was worked through for back-to-back
+groups, bubbles, the first valid group after a reset, thresholds 0 and
+255 and pixels at 254 and 255, and held. Table 10 gives the findings,
+each with the check or run that covers it. No requirement was eased, and
+the ECO keeps release 1.4's limits.
+
+.. list-table:: Table 10. Findings on the metal-only ECO's plan
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M1
+     - The first draft fed the spare flop with the NAND of the pixel
+       bits (1 for a good pixel), while the RTL flag is
+       ``pixel == 8'hFF`` with a reset value of 0. After rst_pix_n the
+       spare flop reads 0, which in its polarity means a bad pixel.
+       Only an inverted register mapping matches the next state. That
+       mapping fails in the reset state, and equivalence from matching
+       start states fails.
+     - High
+     - The flop stores the flag with the RTL's polarity (1 for code
+       255, 0 after reset). Each lane's tree reads the pixel_out
+       registers' Q_N pins with four NOR2-type cells, two NAND2-type
+       cells and a last NOR2, which gives the flag directly. The MUX2
+       passes the old hit D while the flag is 0 and its tie-low while
+       it is 1.
+     - Equivalence of the ECO's netlist with the resynthesized patched
+       RTL, scan_en held at 0 (make bad-equiv). The four-state run on
+       the ECO's netlist (make bad-x-sim). Bench case bad_first, whose
+       first valid group after a pixel reset holds bad pixels alone, in
+       the run resets on the ECO's netlist, and its failure on release
+       1.4's RTL (make bad-bench-released).
+   * - M2
+     - The plan took an AOI21 or OAI21 with its third input on a tie
+       cell as a NAND2. sg13g2_o21ai_1 is !((A1 + A2) * B1), which is
+       stuck at 1 with B1 low. At the second level on bits 3:0 it flags
+       pixel 0xF0, and pixel 240 against a median of 100 at threshold
+       10 (diff8 1,120) loses its hit. At the first level the flag
+       never sets. With AOI21 alone counted, six islands give 18
+       NAND-type cells against the 20 needed.
+     - Medium
+     - OAI21 serves as a NOR2 with B1 moved to the island's tie-high,
+       or as a NAND2 with A2 on the tie-low, never with B1 low. AOI21
+       serves as a NAND2 with B1 low. Run bad_pixel_01 uses 5 OAI21 as
+       NOR2 and 2 AOI21 as NAND2.
+     - Bench cases bad_int, bad_frac and bad_first, which hold the
+       codes 0xFE, 0x7F, 0xF0 and 0x0F in every lane, on the ECO's
+       netlist. The model tests that a flag set by any of these codes
+       changes the records of those cases (make bad-model-test).
+       Equivalence (make bad-equiv).
+   * - M3
+     - The fallback for a full pixel_out net, a tap after its first
+       load, reads a subtractor gate's output or the next chain flop,
+       not the bit. The flag flop's reset and scan enable also add a
+       load to existing reset and scan_en branches, which the fanout
+       rule did not name.
+     - Medium
+     - The tree reads the registers' unloaded Q_N pins, and no
+       pixel_out net gains a load. Every net that gains a pin stays at
+       a fanout of 8 or less, and the stage takes the nearest reset and
+       scan_en branch with room for a load. The stage lists each net
+       whose pins change with its fanout and stops on a net above 8.
+     - Sign-off's electrical check of the ECO layout. The stage's list
+       of changed nets with their fanout, and its stop on the valid
+       register's reset branch forced for lane 0 (make
+       bad-fanout-negative, "ECO FAIL net20398 has a fanout of 9
+       (limit 8)").
+   * - M4
+     - The project's checks recognize spares by instance name
+       (spare_*), and the ECO renames nothing. The spare clock item
+       fails on a used flop that drives a net, the spare tie item on
+       inputs moved off the tie nets, and the chain item counts spares
+       on a chain. Renaming the used flops would break the frozen base
+       layers and clock tree.
+     - Low
+     - The checks tell a used spare by its connections and take the
+       expected counts from the stage's change list (4 more functional
+       scan flops, 124 unused spare flops). Names stay.
+     - The placed-design check on the ECO layout (make bad-check-routed) and
+       its negative cases on broken copies (make bad-check-negative).
+       The scan shift simulation through every chain with the used
+       flops from the change list (make bad-check-scan-sim). The table "Spare
+       cells of the bad-pixel ECO" (make bad-check-spare-table).
+   * - M5
+     - The ECO reroutes existing nets (old hit D nets, the chain links
+       of the splices, reset and scan_en branches, any pixel_out net
+       read from Q). One that carried TopMetal1 wiring in the base
+       loses it when routed on Metal1 to Metal4, and the frozen
+       TopMetal1 and TopVia1 layers fail although every new wire is
+       low.
+     - Low
+     - Existing nets that change are chosen among those with no
+       wiring above Metal4 in the base's DEF (stricter than the plan,
+       which names TopMetal1, so that Metal5 and Via4 stay unchanged
+       too), and the ECO stage stops on a changed net that has such
+       wiring. The Q_N taps leave the pixel_out nets alone.
+     - Sign-off's frozen check with layers TopMetal1 and TopVia1. The
+       DEF compare with release 1.4's against the change list (make
+       bad-check-def) and its negative case with one wire moved by a
+       track (make bad-check-def-negative). The mask list from the
+       layer compare of the two GDS files (make bad-check-gds,
+       integration notes, section 12).
+
+In run bad_pixel_01 the equivalence (EQUIVALENT) and the four-state
+run (XCHECK PASS) passed, and the patched bench failed on release 1.4's
+RTL in 5 of its 12 runs, resets among them on case bad_first. The
+whole sign-off of the ECO layout gave SIGNOFF PASS, with its frozen
+check (8 of 8 items, no change on TopMetal1 or TopVia1), its equiv
+check against the resynthesized patched RTL, its electrical check (19
+of 19), its routing check (no violation, short or open) and its four
+faults caught. The placed-design check with the used spares and the
+scan shift passed, and each of their negative cases failed. The stage
+stopped on the forced net at 9, the DEF compare failed on the moved
+wire and the mask compare on the moved cell. The model tests passed
+(141). Release 1.5 is the next metal-only change
+that B4 in Table 9 names as its last cover.

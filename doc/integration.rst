@@ -586,11 +586,14 @@ In function mode rst_pix_n enters the two pixel reset synchronizers and
 has no check against either clock; its view also carries the clear
 arcs to scan_out[6] and scan_out[13], whose chains end on registers
 that it clears. In shift mode test_mode takes it past the synchronizers
-to every pixel reset endpoint. Its check against clk_fab in shift mode
-(the status synchronizer, one endpoint) is not in the view. rst_fab_n
-also clears hreadyout and hresp, and rst_pix_n in shift mode clears
-outputs through the bypass; those asynchronous arcs are not in the
-views. Inputs without arcs: htrans[0] (not read) in both modes, and
+to every pixel reset endpoint and to the clk_fab status synchronizer
+(one endpoint). rst_fab_n clears or presets 35 outputs asynchronously
+(hrdata[31:0], hresp and scan_out[14] cleared, hreadyout preset), and
+rst_pix_n in shift mode clears cand_valid, pix_in_ready, run_busy,
+scan_out[6] and scan_out[13] through the bypass. Release 1.4's views
+leave out these asynchronous arcs and rst_pix_n's check against clk_fab
+in shift mode. Release 1.5's views carry them (section 12). Inputs
+without arcs: htrans[0] (not read) in both modes, and
 test_mode in shift mode, where case analysis holds it.
 
 Spare cells. 64 islands stand on a grid about 200 um apart over the
@@ -610,3 +613,317 @@ by the domain around them (120 on clk_pix, 8 on clk_fab) and stay off
 the chains; a fix that uses one connects its RESET_B to its domain's
 reset tree and splices it into the nearest chain of its clock through
 SCD, so full scan is kept.
+
+12. Metal-only ECO (release 1.5)
+================================
+
+Release 1.5 is release 1.4 with one change of function, made in the
+metal layers alone on release 1.4's routed database, so that the chip
+keeps the base's masks below Metal1. From release 1.5 on, a pixel under
+test at code 255 never gives a hit (Compare engine specification,
+section 2.5). Ports, registers, throughput, latency and the memory plan
+are those of release 1.4. Figures in this section come from run
+bad_pixel_01.
+
+Front end. The chip's front end must clip every corrected pixel at 254
+and send code 255 only for a pixel that its bad-pixel correction could
+not replace (Compare engine interface, section 1). A corrected pixel
+that reaches the block at 255 loses its hit. The front end must be set
+for the release that the chip carries, because no register tells release
+1.5 from release 1.4.
+
+Change. The ECO stage reconnects 53 of release 1.4's spare cells and
+routes only the 147 nets of its change list: 85 new nets and 62 changed
+ones (tie nets that lose or gain pins, the four old hit D nets, four
+branches of the pixel reset tree, four branches of scan_en and four scan
+chain links). No cell is added, removed, resized or moved, and all
+other nets keep release 1.4's wiring. make bad-check-def compares the
+two routed DEF files. It finds the cells, pins and supplies identical,
+the new and changed nets exactly those of the change list, and 99,725
+nets unchanged.
+
+In each lane the flag is the AND of the eight bits that the lane
+sorter's pixel_out registers hold. Four NOR2-type cells, two NAND2-type
+cells and a last NOR2 read the registers' Q_N pins, which are unloaded
+in release 1.4, so no existing net gains a load. Repeaters, at most
+450 um apart, carry the flag east to a spare scan flop on a clk_pix leaf
+near the lane's hit register. The flop holds the flag with the RTL's
+polarity (1 for code 255, 0 after reset). A spare MUX2 in front of the
+hit register passes the old D while the flag is 0 and its tie-low while
+the flag is 1. The flop's RESET_B is moved to the nearest branch of the
+pixel reset tree that serves the valid_out register of defect_compare
+and has room for a load, and its SCE to the nearest scan_en branch with
+room. Every net that gains a pin stays at a fanout of 8 or less, and the
+stage stops on a net above 8.
+
+Each flag flop is spliced into the nearest clk_pix chain link whose net
+has no wiring above Metal4. The four flops are then functional scan
+flops, all four on chain 2, which holds 619 flops. The scan pins
+are unchanged. The chip's scan patterns for the block must be generated
+from release 1.5's netlist.
+
+Spare cells. Table 13 gives the spare cells by kind, as the stage's
+change list (eco_cells.tsv in the ECO's report folder) counts them. The
+hit registers stand 800 to 1,400 um east of the sorters in this layout,
+so the flags need 17 repeater cells and the 53 cells come from 22 of the
+64 islands.
+
+.. list-table:: Table 13. Spare cells used and left by kind
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In release 1.4
+     - Used
+     - Left
+     - Use in release 1.5
+   * - NOR2
+     - sg13g2_nor2_2
+     - 128
+     - 15
+     - 113
+     - Flag tree, first and last level
+   * - OAI21
+     - sg13g2_o21ai_1
+     - 64
+     - 5
+     - 59
+     - Flag tree, as NOR2 with B1 on the tie-high
+   * - NAND2
+     - sg13g2_nand2_2
+     - 128
+     - 6
+     - 122
+     - Flag tree, second level
+   * - AOI21
+     - sg13g2_a21oi_1
+     - 64
+     - 2
+     - 62
+     - Flag tree, as NAND2 with B1 low
+   * - Buffer
+     - sg13g2_buf_2
+     - 64
+     - 11
+     - 53
+     - Repeaters of the flag
+   * - Inverter
+     - sg13g2_inv_2
+     - 128
+     - 6
+     - 122
+     - Repeaters of the flag, in pairs
+   * - MUX2
+     - sg13g2_mux2_1
+     - 64
+     - 4
+     - 60
+     - Select in front of the hit register
+   * - XOR2
+     - sg13g2_xor2_1
+     - 64
+     - 0
+     - 64
+     - None
+   * - Scan flop
+     - sg13g2_sdfrbp_1
+     - 128
+     - 4
+     - 124
+     - Flag registers
+   * - All kinds
+     -
+     - 832
+     - 53
+     - 779
+     -
+
+Of the 124 spare flops left, 116 are clocked by clk_pix and 8 by
+clk_fab. In release 1.4's routing the output pins of 17 buffers, 10
+flops and 13 MUX2 cells lie under another net's Metal2 or Via1. The
+stage does not choose them, and a later fix can use them only by
+rerouting that net.
+
+A later metal-only fix finds its spares as release 1.5 did. The
+instances keep their names (spare_NN_KIND_K), and a name no longer tells
+whether a cell is free. A used spare is told by its connections: an
+output that drives a net, or an input taken off its island's tie nets.
+The change list gives each used cell with its island, lane and function,
+and the table "Spare cells of the bad-pixel ECO" lists the spares in use
+by island and those left by kind.
+
+Views. The views are committed in views/bad_pixel/, and make bad-views
+writes them with the GDS, netlist, SPEF and SDC. The LEF equals release
+1.4's byte for byte (make bad-same-lef), because no pin net, pin cell or
+obstruction changes. The Liberty files are written by mode and corner as
+for release 1.4 (section 11), and also carry the reset arcs that Table
+14 lists. The views check by mode passes on them and fails on release
+1.4's views (make bad-check-views, make bad-check-views-negative).
+
+.. list-table:: Table 14. Reset arcs added in release 1.5's views
+   :header-rows: 1
+
+   * - Pin
+     - Mode
+     - Check or arc
+     - Outputs or endpoint
+   * - rst_fab_n
+     - function and shift
+     - clear
+     - hrdata[31:0], hresp, scan_out[14]
+   * - rst_fab_n
+     - function and shift
+     - preset
+     - hreadyout
+   * - rst_pix_n
+     - shift
+     - recovery and removal against clk_fab
+     - u_status_sync.u_sync_pixel_reset.stage1, through the test
+       bypass
+   * - rst_pix_n
+     - shift
+     - clear
+     - cand_valid, pix_in_ready, run_busy, scan_out[6], scan_out[13]
+
+rst_pix_n still has no clock check in function mode, where it enters the
+synchronizers. htrans[0] in both modes and test_mode in shift mode still
+have no arcs.
+
+make bad-compare-lib compares each Liberty file with release 1.4's. It
+finds the 154 arcs of Table 14 over the four files and no removed arc.
+It lists, without judging them, 241 figures that moved by more than the
+larger of 1% and 0.5 ps, and 24 table grids that changed. The largest
+move is test_mode's hold against clk_pix in function mode, +318 ps at
+the slow corner (from -0.765 to -0.447 ns) and +100 ps at the fast
+corner, because the flag flops are new endpoints of the reset tree
+behind the test bypass. The setup of scan_in[12] moves by +39 ps, and
+the capacitance of the cand_data outputs rises by 1 to 6% through
+coupling to the new wires near the east edge. The compare was seen to
+fail on a copy with two arcs removed and an expected arc missing (make
+bad-compare-lib-negative). The chip must be timed with release 1.5's
+views.
+
+Timing. Table 15 gives the slack of the paths that the change makes or
+touches in function mode, on the flow's extracted parasitics at both
+corners (make bad-timing), beside release 1.4's.
+
+.. list-table:: Table 15. Slack of the change, function mode (ns)
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - Release 1.4
+     - Release 1.5
+     - Worst path in release 1.5
+   * - pixel_out to flag
+     - setup, slow
+     - no path
+     - +2.732
+     - g_sorter[3].u_sorter.pixel_out[0] (Q_N) to spare_58_flop_1
+   * - pixel_out to flag
+     - hold, fast
+     - no path
+     - +0.589
+     - g_sorter[0].u_sorter.pixel_out[5] (Q_N) to spare_11_flop_0
+   * - flag to hit
+     - setup, slow
+     - no path
+     - +5.359
+     - spare_58_flop_1 to u_defect_compare.hit[3]
+   * - flag to hit
+     - hold, fast
+     - no path
+     - +0.336
+     - spare_11_flop_0 to u_defect_compare.hit[0]
+   * - into hit
+     - setup, slow
+     - +2.830
+     - +1.146
+     - u_defect_compare.difference8[3][1] to u_defect_compare.hit[3]
+   * - into hit
+     - hold, fast
+     - +0.270
+     - +0.336
+     - spare_11_flop_0 to u_defect_compare.hit[0]
+   * - cand_ready inputs
+     - setup, slow
+     - +1.064
+     - +1.067
+     - cand_ready to u_candidate_fifo.cand_data[36]
+   * - interpolator banks
+     - setup, slow
+     - +0.507
+     - +0.506
+     - u_config_sync.applied_coef[164] to g_bank[4].u_bank.pair_sum
+   * - reset recovery
+     - setup, slow
+     - +2.439
+     - +2.421
+     - pixel reset synchronizer to g_segment[5].u_segment.newest_word[2]
+   * - pix_in_* inputs
+     - setup, slow
+     - +0.796
+     - +0.795
+     - pix_in_data[31] to u_pixel_input.entry_word[31]
+   * - all paths
+     - setup, slow
+     - +0.335
+     - +0.332
+     - region map SRAM read (A_DOUT[11] to u_region_map.read_data[11])
+   * - all paths
+     - hold, fast
+     - +0.089
+     - +0.089
+     - g_segment[6].u_segment.ram_wen to its SRAM's A_WEN
+
+The hit registers' D now passes through a spare MUX2 in an island, and
+the worst slack into them falls by 1.684 ns at the slow corner. The
+other classes move by 18 ps or less. A partial sign-off run on the ECO
+layout (frozen, slack, electrical, routing and placement checks) gives
+in function mode a setup slack of +0.341 ns at the slow corner and a
+hold slack of +0.0775 ns at the fast corner. Release 1.4 had setup
+slack of +0.345 ns and hold slack of +0.078 ns. The ECO layout's
+shift mode has a setup slack of +5.26 ns and a hold slack of +0.0775 ns.
+
+Masks. Only metal and via masks change. In the same partial run, the
+frozen check finds the cells and their places (fill and tie cells
+included), the pins, the outline and the clock tree equal to release
+1.4's, and no change on TopMetal1 or TopVia1, which carry the supply
+straps. The new wiring lies on Metal1 to Metal4. Table 16 lists the
+masks that changed, from the layer compare of the two GDS files (make
+bad-check-gds, run bad_pixel_01). Both files place the same 250,719
+cells in the same places, the 411 cell definitions are equal, and no
+layer below Metal1 changed. Metal5, Via4 and the top layers are
+unchanged too, since no net that the ECO routes again carried wiring
+above Metal4.
+
+.. list-table:: Table 16. Masks changed by release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Added (um2)
+     - Removed (um2)
+   * - Metal1 (8/0)
+     - 15.3
+     - 3.5
+   * - Via1 (19/0)
+     - 5.0
+     - 2.8
+   * - Metal2 (10/0)
+     - 505.6
+     - 43.5
+   * - Via2 (29/0)
+     - 12.7
+     - 6.9
+   * - Metal3 (30/0)
+     - 2,617.7
+     - 113.2
+   * - Via3 (49/0)
+     - 10.2
+     - 0.4
+   * - Metal4 (50/0)
+     - 1,551.5
+     - 21.9
+
+The chip's mask set for release 1.5 is release 1.4's with these seven
+masks cut again.

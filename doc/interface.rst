@@ -49,6 +49,16 @@ are both high. pix_in_ready, cand_valid and cand_data never depend
 combinationally on an input. cand_data is held while cand_valid is high
 and cand_ready low.
 
+From release 1.5 on, the pixel code 255 on pix_in_data is reserved for a
+bad pixel. The front end must clip every corrected pixel at 254, and
+must send 255 only for a pixel that its bad-pixel correction could not
+replace. A pixel under test at 255 never gives a hit, whatever its
+threshold, but its lane keeps its DIFF field in a record that another
+lane's hit writes. A reference copy at 255 enters the median like any
+other value, and a pixel at 254 hits as before (Compare engine
+specification, section 2.5). In releases 1.0 to 1.4 the code 255 is an
+ordinary pixel value.
+
 2. Register map
 ===============
 

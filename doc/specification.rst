@@ -112,6 +112,20 @@ at every threshold, so 255 still gives a hit when ``|diff8|`` reaches
 unchanged: it still carries its diff when another lane of its group
 hits, and a group whose only hits were masked writes no record.
 
+From release 1.5 on, the pixel code 255 marks a bad pixel, one that the
+front end's bad-pixel correction could not replace (Compare engine
+interface, section 1). A pixel under test at 255 never gives a hit,
+whatever its threshold::
+
+    hit   = valid and (pixel[n] != 255) and (threshold != 255) and (|diff8| >= 8 * threshold)
+
+A bad pixel is otherwise treated as a masked lane. Its lane keeps its
+diff, and a group whose only hits were bad pixels writes no record. A
+reference at 255 enters the median like any other value, and a pixel
+under test at 254 hits as before. In releases 1.0 to 1.4 the code 255 is
+an ordinary pixel value, and releases 1.2 to 1.4 take the rule of
+release 1.1.
+
 2.6 Region map position
 -----------------------
 
@@ -613,7 +627,10 @@ and port budgets, laid out again at the standard grade in an outline of
 at most 3,536,000 um2, 90% of release 1.1's die. The spare-cell base
 (release 1.4) is release 1.3's design and layout plan with spare-cell
 islands and a fixed cell at every pin, in release 1.3's outline with
-its limits unchanged. Table 14 gives the builds beside release 1.1.
+its limits unchanged. Release 1.5 adds the bad-pixel code of section
+2.5 as a metal-only ECO on release 1.4's routed database, so that the
+chip keeps the base's masks below Metal1, with release 1.4's limits.
+Table 14 gives the builds beside release 1.1.
 
 .. list-table:: Table 14. Builds of the standard grade
    :header-rows: 1
@@ -622,16 +639,20 @@ its limits unchanged. Table 14 gives the builds beside release 1.1.
      - Release 1.1
      - Compact derivative (release 1.3)
      - Spare-cell base (release 1.4)
+     - Metal-only ECO (release 1.5)
    * - Die
      - 2504.64 x 1568.70 um, 3,929,029 um2
      - 2504.64 x 1409.94 um, 3,531,392 um2 (389,637 um2 less)
      - release 1.3's, frozen
+     - release 1.4's, frozen
    * - Core, starting utilization
      - 2473.92 x 1538.46 um, 0.62
      - 2473.92 x 1379.70 um, 0.690
      - release 1.3's core
+     - release 1.4's core and placement, frozen
    * - Aspect ratio (width to height)
      - 1.597
+     - 1.776
      - 1.776
      - 1.776
    * - Pins
@@ -640,36 +661,47 @@ its limits unchanged. Table 14 gives the builds beside release 1.1.
        places fitted to the new spans, south places kept
      - release 1.3's names, sides, order and places, frozen, with a
        fixed pin cell at every pin
+     - release 1.4's, frozen, with a LEF equal to release 1.4's byte
+       for byte
    * - Macros
      - release 1.0's floorplan
      - the derivative's (memory plan, section 4)
      - release 1.3's places
+     - release 1.4's places
    * - Supply straps
      - TopMetal1 at the chip's TopMetal2 pitch
      - the same
      - the same
+     - the same, with TopMetal1 and TopVia1 frozen
    * - Spare cells
      - none
      - none
      - 64 islands on a grid about 200 um apart, fixed before global
        placement (run spare_02)
+     - 53 of release 1.4's spare cells from 22 islands reconnected
+       in Metal1 to Metal4, no cell added, removed or moved (run
+       bad_pixel_01)
    * - Sign-off configuration
      - signoff/compare_engine_care_mask.toml
      - signoff/compare_engine_compact.toml
      - signoff/compare_engine_spare.toml
+     - signoff/compare_engine_bad_pixel.toml
    * - Locked limits
      - signoff/compare_engine.limits.toml
      - signoff/compare_engine_compact.limits.toml
      - signoff/compare_engine_spare.limits.toml (release 1.3's,
        unchanged)
+     - signoff/compare_engine_spare.limits.toml (release 1.4's)
    * - Build folder, flow variant
      - build/care_mask, care_mask
      - build/compact, compact
      - build/spare, spare
+     - build/bad_pixel, bad_pixel
    * - Make targets (layout, sign-off)
      - eco, signoff-eco
      - compact-final, signoff-compact
      - spare-final, signoff-spare
+     - bad-layout, signoff-bad
 
 The derivative's flow, settings and checks are its own
 (compact/compact.mk, flow/config_compact.mk); run records are in

@@ -213,6 +213,46 @@ the build folder and not kept.
      - The base's routed DEF with one spare cell renamed
        (spare_00_inv_X)
      - Stops with status 1: name not understood
+   * - make bad-check-negative (ten cases)
+     - Copies of release 1.5's routed DEF with an unlisted spare in use,
+       a listed spare left on its ties, a listed MUX2 removed, an
+       unused flop's reset on a tie-low, an unused flop clocked by a
+       tie, a used flop moved to a gated branch, a listed flop off its
+       chain and an unused flop spliced into one; copies of release
+       1.4's routed DEF with a pin cell moved 100 um with its wire and
+       300 cells crowded into the south pin area
+     - Each fails its items (spare-use, spare-islands, spare-ties,
+       spare-clocks, chains, pin-distance, south-density) and leaves the
+       others as the unbroken layout has them
+   * - make bad-check-scan-sim-negative
+     - The ECO's netlist with a listed flop taken off its chain, and
+       with an unused spare flop spliced into a chain
+     - SCAN FAIL on both
+   * - make bad-check-def-negative
+     - The ECO's DEF with one Metal2 wire of a held net moved by a track
+     - ECO DEF FAIL: net _000002_ changed but is not on the change list
+   * - make bad-fanout-negative
+     - The ECO stage with lane 0's flag register forced on the
+       valid_difference register's reset net (8 loads)
+     - Stops: ECO FAIL net20398 has a fanout of 9 (limit 8)
+   * - make bad-check-gds-negative
+     - Release 1.4's GDS against itself, with one Metal2 shape moved,
+       and with one inverter moved by 5 um
+     - Passes with nothing listed, passes with Metal2 alone listed,
+       and fails on Activ, GatPoly, Cont, pSD, NWell and placement
+   * - make bad-check-views-negative
+     - Release 1.4's committed views against release 1.5's layout with
+       every reset arc
+     - VIEWS FAIL in both modes: rst_fab_n clear arcs to no output,
+       rst_pix_n's check against clk_fab and clear arcs in shift mode
+   * - make bad-compare-lib-negative
+     - Release 1.5's views with rst_fab_n's recovery and removal and
+       hresp's new clear arc taken out (shift, fast)
+     - COMPARE FAIL: 2 removed, 1 absent
+   * - make bad-bench-released
+     - The patched bench on release 1.4's RTL
+     - Fails in runs pitches, bubbles, random, back2back and resets,
+       resets on case bad_first
 
 4. Not checked
 ==============

@@ -365,3 +365,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,495,924 (73.6%)
      - release_1_4.rst
+   * - bad_pixel_01
+     - bbe4cf0
+     - Release 1.5, metal-only ECO on release 1.4's routed database: 53 spares from 22 islands, 147 nets routed on Metal1 to Metal4 with the rest held; whole sign-off with --record (PASS)
+     - +0.341 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - 0 (ECO nets)
+     - 0
+     - 1,495,924 (73.6%)
+     - bad_pixel_01.rst

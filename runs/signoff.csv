@@ -31,6 +31,22 @@ compare_engine_140,setup_slack_ns,0.074663
 compare_engine_140,synth_cells,83455
 compare_engine_140,timed_endpoints,50977
 compare_engine_140,wire_length_um,5.02431e+06
+compare_engine_bad_pixel,bench_latency_cycles,15
+compare_engine_bad_pixel,bench_pixels_per_cycle,4
+compare_engine_bad_pixel,cell_area_um2,1.49592e+06
+compare_engine_bad_pixel,core_area_um2,3.41327e+06
+compare_engine_bad_pixel,die_area_um2,3.53139e+06
+compare_engine_bad_pixel,excepted_endpoints,1676
+compare_engine_bad_pixel,exceptions,13
+compare_engine_bad_pixel,hold_slack_ns,0.077546
+compare_engine_bad_pixel,latency_spread_cycles,0
+compare_engine_bad_pixel,max_delays_ns,7.843
+compare_engine_bad_pixel,period_ns,7.843
+compare_engine_bad_pixel,power_mw,63.1304
+compare_engine_bad_pixel,setup_slack_ns,0.341356
+compare_engine_bad_pixel,synth_cells,83038
+compare_engine_bad_pixel,timed_endpoints,51005
+compare_engine_bad_pixel,wire_length_um,4.95295e+06
 compare_engine_care_mask,bench_latency_cycles,15
 compare_engine_care_mask,bench_pixels_per_cycle,4
 compare_engine_care_mask,cell_area_um2,1.48733e+06
