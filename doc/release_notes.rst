@@ -531,5 +531,6 @@ Sign-off of release 1.5 is recorded in runs/bad_pixel_01.rst.
   the ECO's netlist edits and gives release 1.4's figures; the cause of
   the difference was not found. Sign-off's clock check, on the
   extracted layout, passes.
-- CI no longer builds releases 1.2 and 1.3; make signoff builds, checks
+- CI no longer builds releases 1.2 and 1.3 (.ci/run passed in 1,160 s on
+  a clean clone of commit bbe4cf0, run alone); make signoff builds, checks
   and signs off all six releases.
