@@ -230,7 +230,7 @@ bad-same-lef: bad-views
 	cmp views/$(SPARE)/$(DESIGN_NAME).lef $(BAD_VIEWS)/$(DESIGN_NAME).lef
 	@echo "bad-same-lef: the ECO's LEF equals release 1.4's"
 
-bad-check-netlists: $(BAD_RESULTS)/6_final.odb
+bad-check-netlists: $(BAD_RESULTS)/6_final.odb $(BAD_SYNTH)/$(DESIGN_NAME).v
 	$(MAKE) --no-print-directory check-netlists $(BAD_FINAL) \
 	  VIEW_LIB_ENDS="$(foreach mode,func shift,_$(mode)_slow.lib _$(mode)_fast.lib)"
 
@@ -360,7 +360,7 @@ bad-latency-table: $(BAD_DESIGN)
 	python3 -B $(BAD_SRC)/tests/latency_table.py $(BAD_SIGNOFF) --design $(BAD_DESIGN) --root . \
 	  -o runs/latency_by_pitch_$(BAD).rst
 
-signoff-bad: bad-cases bad-model-test bad-bench-released bad-layout bad-check-def bad-check-def-negative bad-fanout-negative \
+signoff-bad: bad-cases bad-model-test bad-bench-released bad-synth bad-layout bad-check-def bad-check-def-negative bad-fanout-negative \
              bad-check-goals bad-check-routed bad-check-negative bad-check-clocks bad-views bad-same-lef bad-check-views \
              bad-check-views-negative bad-compare-lib bad-compare-lib-negative bad-check-netlists bad-check-scan-sim \
              bad-check-scan-sim-negative bad-x-sim bad-equiv bad-check-gds bad-check-gds-negative bad-check-spare-table \
