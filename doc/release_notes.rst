@@ -478,7 +478,17 @@ notes, section 12, give what changes for the chip.
 6.2 Status
 ----------
 
-Sign-off of release 1.5 is recorded in runs/bad_pixel_01.rst.
+Release 1.5 is commit 6fe527c. Its layout is that of run bad_pixel_01
+(runs/bad_pixel_01.rst), whose whole sign-off gave SIGNOFF PASS. On a
+clean clone with an empty build folder and an empty HOME, make signoff
+on commit fb358f9 signed off releases 1.0 to 1.4 and stopped at release
+1.5's netlist check, which read a synthesis that no earlier step had
+built. Commit 6fe527c adds that dependence; make signoff-bad in the same
+build then passed every own check of release 1.5 and its whole sign-off,
+with the ECO's DEF and netlist hashes equal to the working build's, and
+signoff run --release ended with SIGNOFF PASS and nothing open
+(runs/release_1_5.rst). make signoff was not run again from the start
+on commit 6fe527c.
 
 6.3 Open items
 --------------

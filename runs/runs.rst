@@ -375,3 +375,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,495,924 (73.6%)
      - bad_pixel_01.rst
+   * - release_1_5
+     - 6fe527c
+     - Metal-only ECO, make signoff (1.0 to 1.4 on fb358f9, then signoff-bad on 6fe527c in the same clean build) and release sign-off (PASS)
+     - +0.341 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - 0 (ECO nets)
+     - 0
+     - 1,495,924 (73.6%)
+     - release_1_5.rst

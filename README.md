@@ -66,13 +66,16 @@ counted at the time, clk_pix spanned 1.73 to 2.08 ns (skew 0.35).
 
 ## Status
 
-Releases 1.0 to 1.4 are signed off. Each was built from a clean
+Releases 1.0 to 1.5 are signed off. Each was built from a clean
 checkout of its commit, with `make ci` for release 1.0 and with `make
 signoff` (SIGNOFF PASS at every configuration) for releases 1.1 to 1.4,
 and `signoff run --release` on that build then ended with SIGNOFF PASS
-and nothing open. The figures above come from the runs and commits that
-the table gives, and each release run gave them again. Release 1.5 is
-not yet released, and its figures come from run bad_pixel_01.
+and nothing open. Release 1.5's clean build ran make signoff on commit
+fb358f9 through releases 1.0 to 1.4 and then, after the one-line fix of
+commit 6fe527c, make signoff-bad in the same build (runs/release_1_5.rst);
+its --release run passed with nothing open. The figures above come from
+the runs and commits that the table gives, and each release run gave
+them again.
 
 | Release | Commit | Figures from | Layout commit | Record |
 |---|---|---|---|---|
@@ -81,13 +84,14 @@ not yet released, and its figures come from run bad_pixel_01.
 | 1.2, speed grade 140 MHz | 76abc5c | grade_05 | 910fa2f (working build of 2c061c9) | runs/release_1_2.rst |
 | 1.3, compact derivative | 3229f77 | compact_09 | 8bef95f | runs/release_1_3.rst |
 | 1.4, spare-cell base | 7410655 | spare_02 | 0401efd | runs/release_1_4.rst |
-| 1.5, metal-only ECO | (commit to come) | bad_pixel_01 | - | runs/bad_pixel_01.rst |
+| 1.5, metal-only ECO | 6fe527c | bad_pixel_01 | 2f5a748 (ECO stage; commit bbe4cf0 built run bad_pixel_01) | runs/release_1_5.rst |
 
 Closed are the specification, reference model, RTL, testbench,
 constraints by mode, floorplan, scan, clock trees, routing, hold repair
 on the routed layout, GDS and the hand-off views, with sign-off passing
 on a clean rebuild. The release 1.1 ECO, the speed grade, the compact
-derivative and the spare-cell base are closed in the same way, each with its flow variant,
+derivative, the spare-cell base and the metal-only ECO of release 1.5
+are closed in the same way, each with its flow variant,
 configuration, views and records. The open-items list, tb/pending
 (locked, with the rows that the project may narrow or drop), holds no
 item.
