@@ -140,7 +140,7 @@ SRAM_CLOCK_OFFSETS ?= {* -0.25 0.25}
 check-clocks: $(FINAL)/6_final.odb
 	mkdir -p $(dir $(CLOCKS_LOG))
 	CHECK_ODB=$< CHECK_SDC=$(FINAL)/6_final.sdc CHECK_LIBS="$(SLOW_LIB_FILES)" KIT_DIR=$(KIT_DIR) \
-	  CE_SRAM_OFFSETS="$(SRAM_CLOCK_OFFSETS)" \
+	  CE_SRAM_OFFSETS="$(SRAM_CLOCK_OFFSETS)" $(if $(CLOCKS_DEF),CLOCKS_DEF=$(CLOCKS_DEF) CLOCKS_LEFS="$(CHECK_LEFS)") \
 	  $(LAYOUT_RUN) flow/check_clocks.tcl > $(CLOCKS_LOG) 2>&1 \
 	  || { grep -E "^(PASS|FAIL)|failed|rror" $(CLOCKS_LOG); exit 1; }
 	grep -E "^(PASS|FAIL)" $(CLOCKS_LOG)

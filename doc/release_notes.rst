@@ -534,13 +534,18 @@ on commit 6fe527c.
   is held to a ceiling of 1.00, since the routed base already exceeds
   the placed ceiling of 0.78.
 - The ECO's database is read back from its spliced DEF. On it, the
-  placement estimate of the clock trunk reads 0.3 to 0.6 ns longer than
-  on release 1.4's database with the same placement and tree, and the
-  project's clock check failed skew there (0.577 ns). The check now
-  reads the stage's patched database, which holds release 1.4's with
-  the ECO's netlist edits and gives release 1.4's figures; the cause of
-  the difference was not found. Sign-off's clock check, on the
-  extracted layout, passes.
+  placement estimate of the clock trunk first read 0.3 to 0.6 ns longer
+  than on release 1.4's database, and the project's clock check failed
+  skew there (0.577 ns). The cause is the DEF, which carries no
+  routing-layer ranges: without them the estimate prices the trunk nets
+  by the clock wire RC of the kit's RC settings (about 20% more
+  capacitance than the layers that carry them), and release 1.4's own
+  DEF read back gives the same failing figures. The check now reads the
+  hand-off DEF with the flow's ranges set again and gives release 1.4's
+  figures (clk_pix 1.581 to 1.860 ns, skew 0.279 ns; clk_fab 1.051 to
+  1.225 ns, skew 0.174 ns), the same as on the stage's patched database.
+  Why the trunk pricing follows the signal-layer range alone is not
+  known.
 - CI no longer builds releases 1.2 and 1.3 (.ci/run passed in 1,160 s on
   a clean clone of commit bbe4cf0, run alone); make signoff builds, checks
   and signs off all six releases.

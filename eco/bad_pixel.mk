@@ -203,13 +203,10 @@ bad-equiv bad-x-sim: bad-%: $(BAD_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $* $(BAD_FINAL)
 
 # The tree is release 1.4's, and the check estimates its wires from the
-# placement. It reads the stage's patched database (release 1.4's with
-# the ECO's netlist edits), since on the database read back from the
-# ECO's DEF the same placement estimates the clock trunk 0.3 to 0.6 ns
-# longer (run bad_pixel_01). Sign-off's clock check times the extracted
-# layout.
+# placement, on the database read from the ECO's hand-off DEF with the
+# flow's routing-layer ranges set again (flow/check_clocks.tcl)
 bad-check-clocks: $(BAD_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-clocks $(BAD_FINAL) FINAL=$(BAD_RESULTS)/patched
+	$(MAKE) --no-print-directory check-clocks $(BAD_FINAL) CLOCKS_DEF=$(BAD_RESULTS)/6_final.def
 
 # GDS, LEF, netlist, SPEF and SDC as for the base, and Liberty by mode
 # and corner with every reset arc (eco/bad_pixel_views.mk)

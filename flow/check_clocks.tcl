@@ -6,7 +6,22 @@
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
-read_db $::env(CHECK_ODB)
+
+# A hand-off DEF (CLOCKS_DEF) is read into a database of its own. The
+# DEF carries no routing-layer ranges, and without them the estimate
+# prices the clock trunks by set_wire_rc -clock rather than by their
+# layers, 0.2 to 0.6 ns later at the sinks, so the flow's ranges are set
+# again.
+if {[info exists ::env(CLOCKS_DEF)]} {
+  foreach lef $::env(CLOCKS_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CLOCKS_DEF)
+  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $layers -clock $layers
+} else {
+  read_db $::env(CHECK_ODB)
+}
 read_sdc $::env(CHECK_SDC)
 source $::env(KIT_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]

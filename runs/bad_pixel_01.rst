@@ -270,12 +270,19 @@ compare (make bad-same-lef).
    SCAN PASS
    equiv: PASS, .../bad_pixel/6_final.v is equivalent to the RTL
 
-The clock check reads the stage's patched database (release 1.4's with
-the ECO's netlist edits). On the database read back from the ECO's
+The clock check first read the stage's patched database (release 1.4's
+with the ECO's netlist edits). On the database read back from the ECO's
 spliced DEF, the same placement estimated the clock trunk 0.3 to 0.6 ns
-longer (insertion 1.895 to 2.472 ns, skew 0.577 ns, a failure); the
-cause was not found, and sign-off's clock check on the extracted layout
-passes.
+longer (insertion 1.895 to 2.472 ns, skew 0.577 ns, a failure). The
+cause, found later (release 1.6's work), is that a DEF carries no
+routing-layer ranges. Without them the placement estimate prices the
+384 trunk nets by the clock wire RC of the kit's RC settings, 15.19 pF
+of wire against 12.69 pF by layer, while the 1,326 leaf nets are priced
+alike in both databases. Release 1.4's own DEF read back gives the same
+failing figures. The check now reads the hand-off DEF with the flow's
+ranges set again, and gives the figures above, equal to the patched
+database's to the picosecond. Sign-off's clock check on the extracted
+layout passes.
 
 A first whole sign-off of the stage's first form (before the Metal5
 rule) passed 32 checks and failed record alone, since runs/signoff.csv
