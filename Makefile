@@ -418,3 +418,4 @@ include grade/grade_140.mk
 include compact/compact.mk
 include spare/spare.mk
 include eco/bad_pixel.mk
+include lowpower/low_power.mk

@@ -30,6 +30,11 @@ COMPACT_FLOW_CONFIG ?= flow/config_compact.mk
 COMPACT_EXTRA_CONFIGS ?=
 COMPACT_EXTRA_PLACE_INPUTS ?=
 
+# A layout of other RTL (the low-power respin, lowpower/low_power.mk)
+# names its copy's files and design file
+COMPACT_RTL_FILES ?= $(ECO_RTL_FILES)
+COMPACT_DESIGN    ?= $(ECO_DESIGN)
+
 # The flow's stages of one call run in order (-j1), also when make runs
 # the derivative beside another layout
 COMPACT_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(DESIGN_HOME)/$(COMPACT_FLOW_CONFIG) SYNTH_DIR=$(COMPACT_SYNTH) \
@@ -46,7 +51,7 @@ COMPACT_SETTINGS = $(shell sed -n 's/^export \(CE_[A-Z_]*\) *= *\([^ ]*\)$$/\1=\
 # Content of each stage's inputs
 # ====================================================================
 
-COMPACT_SYNTH_INPUTS = $(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
+COMPACT_SYNTH_INPUTS = $(COMPACT_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
 COMPACT_FLOORPLAN_INPUTS = $(COMPACT_SYNTH)/$(DESIGN_NAME).v $(wildcard constraints/*.sdc) $(COMPACT_CONFIGS) \
                            $(addprefix flow/,compact_floorplan.tcl scan_swap.tcl tracks.tcl routing.tcl units.tcl macros.tcl regions.tcl pdn.tcl)
 COMPACT_PLACE_INPUTS = $(COMPACT_RESULTS)/2_floorplan.odb $(COMPACT_RESULTS)/2_floorplan.sdc $(COMPACT_RELEASE_DEF) $(COMPACT_CONFIGS) \
@@ -58,7 +63,7 @@ COMPACT_ROUTE_INPUTS = $(COMPACT_RESULTS)/4_cts.odb $(COMPACT_RESULTS)/4_cts.sdc
                        $(wildcard constraints/*.sdc)
 COMPACT_FINAL_INPUTS = $(COMPACT_RESULTS)/5_route.odb $(COMPACT_RESULTS)/5_route.sdc $(COMPACT_CTS_CONFIGS)
 
-$(HASHES)/$(COMPACT)_synth.sha: FORCE | $(ECO_DESIGN)
+$(HASHES)/$(COMPACT)_synth.sha: FORCE | $(COMPACT_DESIGN)
 	$(call content_hash,$(COMPACT_SYNTH_INPUTS),TAPS=$(TAPS))
 $(HASHES)/$(COMPACT)_floorplan.sha: FORCE | $(COMPACT_SYNTH)/$(DESIGN_NAME).v
 	$(call content_hash,$(COMPACT_FLOORPLAN_INPUTS))
@@ -76,7 +81,7 @@ $(HASHES)/$(COMPACT)_final.sha: FORCE | $(COMPACT_RESULTS)/5_route.odb
 # ====================================================================
 
 $(COMPACT_SYNTH)/$(DESIGN_NAME).v: $(HASHES)/$(COMPACT)_synth.sha
-	$(call run_synthesis,$(COMPACT_SYNTH),$(ECO_RTL_FILES))
+	$(call run_synthesis,$(COMPACT_SYNTH),$(COMPACT_RTL_FILES))
 	grep -E "^(cells|buffers|without_buffers|flops)" $(COMPACT_SYNTH)/counts.txt
 
 $(COMPACT_RESULTS)/2_floorplan.odb: $(HASHES)/$(COMPACT)_floorplan.sha
@@ -165,7 +170,7 @@ compact-congestion:
 
 COMPACT_FINAL = FINAL=$(COMPACT_RESULTS) FINAL_SYNTH=$(COMPACT_SYNTH)/$(DESIGN_NAME).v NETLIST=$(COMPACT_RESULTS)/6_final.v \
                 VIEWS=$(COMPACT_VIEWS) VIEWS_COMMITTED=views/$(COMPACT) GATES_DIR=$(COMPACT_HOME)/gates \
-                EQUIV_DIR=$(COMPACT_HOME)/equiv EQUIV_RTL_FILES="$(ECO_RTL_FILES)" \
+                EQUIV_DIR=$(COMPACT_HOME)/equiv EQUIV_RTL_FILES="$(COMPACT_RTL_FILES)" \
                 CLOCKS_LOG=$(COMPACT_REPORTS)/check_clocks.log STALE_DIR=$(COMPACT_REPORTS)/stale \
                 CHECKED_DEF=$(COMPACT_RESULTS)/3_place.def CHECK_LOG=$(COMPACT_REPORTS)/check_targets.log \
                 CHECK_REGIONS=$(COMPACT_RESULTS)/regions.txt
@@ -230,10 +235,10 @@ compact-power-sources: $(COMPACT_RESULTS)/6_final.odb
 
 COMPACT_SIGNOFF = build/signoff/$(COMPACT)
 
-compact-early: $(COMPACT_RESULTS)/3_place.def $(ECO_DESIGN)
+compact-early: $(COMPACT_RESULTS)/3_place.def $(COMPACT_DESIGN)
 	signoff run $(COMPACT_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(COMPACT_SIGNOFF)_early
 
-compact-routed: $(COMPACT_RESULTS)/6_final.odb $(ECO_DESIGN)
+compact-routed: $(COMPACT_RESULTS)/6_final.odb $(COMPACT_DESIGN)
 	signoff run $(COMPACT_CONFIG) --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) --out $(COMPACT_SIGNOFF)_routed
 
 # Latency by pitch of the derivative's bench, from a whole sign-off run

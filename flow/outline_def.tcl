@@ -70,6 +70,39 @@ proc outline_def_macros {path masters} {
   return $places
 }
 
+# Placed cells by instance name: name to {x y orientation} in microns
+proc outline_def_cells {path pattern} {
+  set text  [outline_def_text $path]
+  set scale [expr {double([outline_def_units $text])}]
+  set places {}
+  foreach {- name master status x y orient} [regexp -all -inline -line \
+      {^\s*- (\S+) (\S+) \+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+) ;} $text] {
+    if {[string match $pattern $name]} {
+      dict set places $name [list [expr {$x / $scale}] [expr {$y / $scale}] $orient]
+    }
+  }
+  return $places
+}
+
+# Clock of each spare flop, from the name of the clock net at its CLK
+# pin (the tree's nets carry their root's name)
+proc outline_def_spare_clocks {path} {
+  set text [outline_def_text $path]
+  if {![regexp {\nNETS \d+ ;\n(.*?)\nEND NETS} $text -> section]} {
+    utl::error FLW 945 "no NETS section in $path"
+  }
+  set clocks {}
+  foreach entry [split [string map {"\n    - " "\x01"} "\n$section"] "\x01"] {
+    if {![regexp {^(\S+) } $entry -> net] || ![regexp {pin_net_(clk_pix|clk_fab)$} $net -> clock]} {
+      continue
+    }
+    foreach {- flop} [regexp -all -inline {\( (spare_\d+_flop_\d+) CLK \)} $entry] {
+      dict set clocks $flop $clock
+    }
+  }
+  return $clocks
+}
+
 # Signal pins: name to {layer x y width height} in microns, with the
 # location at the shape's centre
 proc outline_def_pins {path} {

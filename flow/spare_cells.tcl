@@ -420,6 +420,65 @@ while 1 {
   incr added
 }
 
+# A respin keeps the islands of the release that it replaces
+# (CE_SPARE_DEF): each cell takes its released place, and each flop
+# its released clock. Bands sized from
+# the respin's own cell areas would shift the computed islands, and the
+# islands added for the reach come in another order.
+if {[info exists ::env(CE_SPARE_DEF)]} {
+  source [file join [file dirname [info script]] outline_def.tcl]
+  set kept_spares [outline_def_cells $::env(CE_SPARE_DEF) spare_*]
+  set spare_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]
+  if {[llength $spare_insts] != [dict size $kept_spares]} {
+    utl::error FLW 970 "[llength $spare_insts] spare cells, [dict size $kept_spares] in $::env(CE_SPARE_DEF)"
+  }
+  set origins {}
+  foreach name $spare_insts {
+    if {![dict exists $kept_spares $name]} {
+      utl::error FLW 971 "$name has no place in $::env(CE_SPARE_DEF)"
+    }
+    lassign [dict get $kept_spares $name] kept_x kept_y orient
+    set kept_x [expr {round($kept_x * $dbu)}]
+    set kept_y [expr {round($kept_y * $dbu)}]
+    set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+    $inst setLocation $kept_x $kept_y
+    $inst setPlacementStatus FIRM
+    set stem [join [lrange [split $name _] 0 1] _]
+    if {[dict exists $origins $stem]} {
+      lassign [dict get $origins $stem] x y
+      dict set origins $stem [list [expr {min($x, $kept_x)}] [expr {min($y, $kept_y)}]]
+    } else {
+      dict set origins $stem [list $kept_x $kept_y]
+    }
+  }
+  set kept_clocks [outline_def_spare_clocks $::env(CE_SPARE_DEF)]
+  set changed 0
+  foreach island $islands {
+    lassign $island stem
+    foreach index {0 1} {
+      set flop [$block findInst ${stem}_flop_$index]
+      if {![dict exists $kept_clocks ${stem}_flop_$index]} {
+        utl::error FLW 973 "${stem}_flop_$index has no clock in $::env(CE_SPARE_DEF)"
+      }
+      set net [$block findNet pin_net_[dict get $kept_clocks ${stem}_flop_$index]]
+      if {[[$flop findITerm CLK] getNet] ne $net} {
+        [$flop findITerm CLK] connect $net
+        incr changed
+      }
+    }
+  }
+  set islands [lmap island $islands {
+    lassign $island stem - - - cells
+    lassign [dict get $origins $stem] x y
+    list $stem $x $y [join [lmap index {0 1} {
+      string map {pin_net_ ""} [[[[$block findInst ${stem}_flop_$index] findITerm CLK] getNet] getName]
+    }] /] $cells
+  }]
+  puts "Spare cells at their released places: [llength $spare_insts], flop clocks changed: $changed"
+}
+
 # The spares but the flops are dont_touch, once their supplies are
 # connected. A dont_touch flop would stop the tree builder.
 global_connect
