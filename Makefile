@@ -419,3 +419,4 @@ include compact/compact.mk
 include spare/spare.mk
 include eco/bad_pixel.mk
 include lowpower/low_power.mk
+include lowpower/breakdown.mk
