@@ -72,7 +72,7 @@ $(HASHES)/$(COMPACT)_place.sha: FORCE | $(COMPACT_RESULTS)/2_floorplan.odb $(ECO
 $(HASHES)/$(COMPACT)_cts.sha: FORCE | $(COMPACT_RESULTS)/3_place.odb
 	$(call content_hash,$(COMPACT_CTS_INPUTS))
 $(HASHES)/$(COMPACT)_route.sha: FORCE | $(COMPACT_RESULTS)/4_cts.odb
-	$(call content_hash,$(COMPACT_ROUTE_INPUTS),$(COMPACT_ECO_SETUP_MARGIN))
+	$(call content_hash,$(COMPACT_ROUTE_INPUTS),$(strip $(COMPACT_ECO_SETUP_MARGIN) $(COMPACT_ECO_RECOVER_POWER) $(COMPACT_ECO_SHIFT_SDC) $(COMPACT_ECO_SHIFT_HOLD_MARGIN)))
 $(HASHES)/$(COMPACT)_final.sha: FORCE | $(COMPACT_RESULTS)/5_route.odb
 	$(call content_hash,$(COMPACT_FINAL_INPUTS))
 
@@ -103,11 +103,21 @@ $(COMPACT_RESULTS)/4_cts.odb: $(HASHES)/$(COMPACT)_cts.sha
 $(COMPACT_RESULTS)/5_route.odb: $(HASHES)/$(COMPACT)_route.sha
 	$(COMPACT_ORFS) do-route
 	$(if $(COMPACT_ECO_SETUP_MARGIN),CE_ECO_SETUP_MARGIN=$(COMPACT_ECO_SETUP_MARGIN)) \
+	  $(if $(COMPACT_ECO_RECOVER_POWER),CE_ECO_RECOVER_POWER=$(COMPACT_ECO_RECOVER_POWER)) \
 	  ECO_INPUT=$(COMPACT_RESULTS)/5_2_route.odb ECO_OUTPUT=$@ ECO_SPEF=$(COMPACT_RESULTS)/5_4_eco.spef \
 	  REPORTS_DIR=$(COMPACT_REPORTS) PLATFORM_DIR=$(KIT_DIR) \
 	  $(LAYOUT_RUN) flow/eco_hold.tcl > $(COMPACT_LOGS)/5_4_eco_hold.log 2>&1 \
 	  || { tail -20 $(COMPACT_LOGS)/5_4_eco_hold.log; exit 1; }
 	grep -A2 "^Slack" $(COMPACT_LOGS)/5_4_eco_hold.log
+ifneq ($(COMPACT_ECO_SHIFT_SDC),)
+	mv $@ $(COMPACT_RESULTS)/5_4_eco.odb
+	CE_SDC_FILE=$(COMPACT_ECO_SHIFT_SDC) CE_ECO_HOLD_MARGIN=$(COMPACT_ECO_SHIFT_HOLD_MARGIN) \
+	  ECO_INPUT=$(COMPACT_RESULTS)/5_4_eco.odb ECO_OUTPUT=$@ ECO_SPEF=$(COMPACT_RESULTS)/5_5_eco.spef \
+	  REPORTS_DIR=$(COMPACT_REPORTS) PLATFORM_DIR=$(KIT_DIR) \
+	  $(LAYOUT_RUN) flow/eco_hold.tcl > $(COMPACT_LOGS)/5_5_eco_hold_shift.log 2>&1 \
+	  || { tail -20 $(COMPACT_LOGS)/5_5_eco_hold_shift.log; exit 1; }
+	grep -A2 "^Slack" $(COMPACT_LOGS)/5_5_eco_hold_shift.log
+endif
 
 $(COMPACT_RESULTS)/6_final.odb: $(HASHES)/$(COMPACT)_final.sha
 	$(COMPACT_ORFS) do-finish do-gds

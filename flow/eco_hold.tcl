@@ -56,15 +56,34 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [$inst getLocation]
 }
 
+# A resized cell keeps its place but not its pin shapes
+set power_recovery [info exists ::env(CE_ECO_RECOVER_POWER)]
+if {$power_recovery} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
 # ====================================================================
 # Repair
 # ====================================================================
 
+# A second pass (the shift constraints' hold repair) starts from a
+# filled layout
+remove_fillers
 global_route -start_incremental
 # A flow variant may repair setup first, on the same extracted
 # parasitics, with CE_ECO_SETUP_MARGIN set
 if {[info exists ::env(CE_ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(CE_ECO_SETUP_MARGIN) -verbose
+}
+# A low-power variant first downsizes cells on paths with slack to
+# spare, keeping CE_ECO_SETUP_MARGIN of setup slack on the extracted
+# parasitics
+if {$power_recovery} {
+  repair_timing -recover_power $::env(CE_ECO_RECOVER_POWER) -setup_margin $::env(CE_ECO_SETUP_MARGIN) -verbose
+  report_slack "after power recovery, before"
 }
 repair_timing -hold -setup_margin 0 -hold_margin $::env(CE_ECO_HOLD_MARGIN) -verbose
 detailed_placement
@@ -82,6 +101,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne [$inst getLocation]} {
+      set changed 1
+    } elseif {$power_recovery && [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
       set changed 1
     }
   }
