@@ -14,6 +14,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_spare.mk
 # Floorplan
 # ====================================================================
 
+# The clock gates take the enable multiplexers out of 2,900 register
+# bits, so the synthesized area is 8% smaller than the base's: 0.673 of
+# the same core
+export CE_UTILIZATION = 0.67
+
 # The macros keep release 1.4's places and orientations. Computed from
 # the respin's own cell areas, the bands would move the region map.
 export CE_MACRO_DEF = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/spare/6_final.def
