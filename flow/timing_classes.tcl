@@ -129,6 +129,12 @@ set classes {
   scan_enable    {Scan enable}                  {shift:*}
   other          {Other}                        {}
 }
+# The low-power respin times its clock gates' enables as a class of
+# their own (TIMING_GATE_CLASS=1)
+set gate_class [expr {[info exists ::env(TIMING_GATE_CLASS)] && $::env(TIMING_GATE_CLASS)}]
+if {$gate_class} {
+  set classes [linsert $classes end-3 clock_gates {Clock gate enables} {func:setup func:hold}]
+}
 set titles {}
 foreach {key title required} $classes {
   dict set titles $key $title
@@ -193,6 +199,11 @@ proc classify {path_end} {
     if {$end_port && [string match $pattern $end_name]} {
       return ${group}_outputs
     }
+  }
+
+  if {$::gate_class && !$end_port && [string match */GATE $end_name]
+      && [string match sg13g2_*lgcp* [get_property [get_cells $end_owner] ref_name]]} {
+    return clock_gates
   }
 
   if {[$path_end is_path_delay] && $launch ne $capture} {

@@ -44,7 +44,7 @@ endef
 lp-phases: $(BAD_DESIGN)
 	$(call lp_phases,$(LP_POWER_HOME)/phases_run,$(BAD_RTL_FILES),$(BAD_SRC)/tb/compare_engine_tb.sv)
 
-lp-phases-respin: $(LP_DESIGN)
+lp-phases-respin: $(LP_DESIGN) lp-phases
 	$(call lp_phases,$(LP_POWER_HOME)/phases_respin,$(LP_RTL_FILES),$(LP_SRC)/tb/compare_engine_tb.sv)
 	grep -E "^PHASE" $(LP_POWER_HOME)/phases_run/run.log > $(LP_POWER_HOME)/phases_run/phases.txt
 	grep -E "^PHASE" $(LP_POWER_HOME)/phases_respin/run.log > $(LP_POWER_HOME)/phases_respin/phases.txt
@@ -124,3 +124,25 @@ lp-breakdown: lp-final
 	$(call lp_breakdown,$(LP_RESPIN),$(LP_RESPIN_NETLIST),release 1.6,$(LP_RESPIN_TABLE),$(call lp_folder,$(LP_RESPIN),whole))
 
 .PHONY: lp-breakdown
+
+# ====================================================================
+# Clock tree drivers
+# ====================================================================
+
+# Leaf and upper-level drivers by clock, release 1.5 against 1.6
+lp-tree-counts: lp-final bad-layout
+	mkdir -p $(LP_POWER_HOME)
+	python3 -B flow/clock_tree_counts.py "1.5=$(BAD_RESULTS)/6_final.v" "1.6=$(LP_RESULTS)/6_final.v" \
+	  | tee $(LP_POWER_HOME)/tree_counts.txt
+
+# A register whose clock pin is cut from the tree must stop the count
+lp-tree-counts-negative: lp-final
+	mkdir -p $(LP_POWER_HOME)/tree_negative
+	sed '0,/\.CLK(\([^)]*\))/s//.CLK(1'"'"'b0)/' $(LP_RESULTS)/6_final.v \
+	  > $(LP_POWER_HOME)/tree_negative/netlist.v
+	! python3 -B flow/clock_tree_counts.py "cut=$(LP_POWER_HOME)/tree_negative/netlist.v" \
+	  > $(LP_POWER_HOME)/tree_negative/counts.txt
+	grep "FAIL .* is reached from no clock port" $(LP_POWER_HOME)/tree_negative/counts.txt
+	@echo "lp-tree-counts-negative: the cut register stopped the count, as expected"
+
+.PHONY: lp-tree-counts lp-tree-counts-negative
