@@ -357,16 +357,20 @@ power-sources: $(RESULTS)/6_final.odb
 # equivalence; and the metal-only ECO of release 1.5 (eco/bad_pixel.mk)
 # from its patched copy to GDS with its DEF and mask compares, early and
 # routed sign-off runs with the frozen base and the goals, and its
-# equivalence. Four lanes of four sign-off threads keep to the machine's
-# cores. The release hashes of 1.0, 1.1, 1.4 and 1.5 are checked last.
-# The speed grade and the compact derivative (releases 1.2 and 1.3) are
-# built and signed off by make signoff alone.
+# equivalence; and the low-power respin of release 1.6
+# (lowpower/low_power.mk) from its patched copy through synthesis,
+# layout and detailed routing, with its floorplan compare, early and
+# routed sign-off runs and its equivalence with the RTL. The lanes run
+# their sign-off at four threads each. The release hashes of 1.0, 1.1,
+# 1.4 and 1.5 are checked last. The speed grade and the compact
+# derivative (releases 1.2 and 1.3) are built and signed off by make
+# signoff alone.
 CI_SIGNOFF_CORES = 4
 CI_LANE = $(MAKE) -j1 --no-print-directory SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 ci:
 	$(CI_LANE) model-test final eco-cases eco-model-test eco-layout spare-final bad-copy bad-synth
-	$(MAKE) --no-print-directory -j4 ci-lane-function ci-lane-release ci-lane-spare ci-lane-bad
+	$(MAKE) --no-print-directory -j5 ci-lane-function ci-lane-release ci-lane-spare ci-lane-bad ci-lane-lp
 	$(CI_LANE) check-release check-release-1-1 check-release-1-4 check-release-1-5
 
 ci-lane-function:
@@ -382,13 +386,16 @@ ci-lane-spare:
 ci-lane-bad:
 	$(CI_LANE) bad-layout bad-check-def bad-check-goals bad-check-gds bad-early bad-routed bad-equiv
 
-.PHONY: ci-lane-function ci-lane-release ci-lane-spare ci-lane-bad
+ci-lane-lp:
+	$(CI_LANE) lp-final lp-check-floorplan lp-early lp-routed lp-equiv
+
+.PHONY: ci-lane-function ci-lane-release ci-lane-spare ci-lane-bad ci-lane-lp
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
 # the project's own checks, for release 1.0, the ECO of 1.1, the speed
-# grade, the compact derivative, the spare-cell base and the metal-only
-# ECO of release 1.5
-signoff: signoff-release signoff-eco signoff-grade signoff-compact signoff-spare signoff-bad
+# grade, the compact derivative, the spare-cell base, the metal-only
+# ECO of release 1.5 and the low-power respin of release 1.6
+signoff: signoff-release signoff-eco signoff-grade signoff-compact signoff-spare signoff-bad signoff-lp
 
 signoff-release: final check check-clocks views check-views check-netlists scan-sim x-sim equiv check-release
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
@@ -420,3 +427,5 @@ include spare/spare.mk
 include eco/bad_pixel.mk
 include lowpower/low_power.mk
 include lowpower/breakdown.mk
+include lowpower/trials.mk
+include tools/bench.mk
