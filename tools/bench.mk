@@ -53,3 +53,40 @@ lp-assert-sim-negative: $(LP_DESIGN)
 	@echo "lp-assert-sim-negative: the inverted assertion failed the run, as expected"
 
 .PHONY: lp-assert-sim lp-assert-sim-negative
+
+# ====================================================================
+# Probes of the group gates' enables
+# ====================================================================
+
+# Each probe takes one term out of a group gate's enable in a copy of
+# the RTL and runs the twelve bench runs on it, in poppy with the
+# assertions. It lists the runs that fail; a probe that no run fails
+# shows a term that the bench does not hold. The results are a record,
+# not a check (runs/low_power_01.rst).
+LP_PROBES = map_no_request_pending:region_map.sv:map_awake:request_pending \
+            map_no_ram_clear:region_map.sv:map_awake:ram_clear \
+            segment_no_ram_clear:line_segment.sv:segment_awake:ram_clear
+
+lp-gate-probes: $(LP_DESIGN)
+	rm -rf $(ASSERT_DIR)/probes
+	mkdir -p $(ASSERT_DIR)/probes
+	$(ASSERT_RUNS) $(LP_DESIGN) > $(ASSERT_DIR)/probes/runs.txt
+	for probe in $(LP_PROBES); do \
+	  name=`echo $$probe | cut -d: -f1`; file=`echo $$probe | cut -d: -f2`; \
+	  signal=`echo $$probe | cut -d: -f3`; term=`echo $$probe | cut -d: -f4`; \
+	  dir=$(ASSERT_DIR)/probes/$$name; mkdir -p $$dir; cp -r $(LP_SRC)/rtl $$dir/; \
+	  perl -0pi -e "s/(assign $$signal = [^;]*?)\\b$$term \\| /\$$1/" $$dir/rtl/$$file; \
+	  ! cmp -s $$dir/rtl/$$file $(LP_SRC)/rtl/$$file || { echo "$$name: the edit did not apply"; exit 1; }; \
+	  failing=""; \
+	  for run in `cat $(ASSERT_DIR)/probes/runs.txt`; do \
+	    test=`echo $$run | sed 's/^+test=\([a-z_0-9]*\).*/\1/'`; \
+	    $(ASSERT_SIM) --top compare_engine_tb $(subst $(LP_SRC)/rtl/,$$dir/rtl/,$(LP_RTL_FILES)) \
+	      $(LP_SRC)/tb/compare_engine_tb.sv lowpower/clock_gate_model.sv $(MACRO_MODELS) \
+	      `echo $$run | tr ',' ' '` > $$dir/$$test.log 2>&1 && [ "`tail -1 $$dir/$$test.log`" = "BENCH PASS" ] \
+	      || failing="$$failing $$test"; \
+	  done; \
+	  echo "$$name: `diff $(LP_SRC)/rtl/$$file $$dir/rtl/$$file | grep '^>' | sed 's/^> *//'` failing runs:$${failing:- none}" \
+	    | tee -a $(ASSERT_DIR)/probes/probes.txt; \
+	done
+
+.PHONY: lp-gate-probes
