@@ -579,6 +579,12 @@ def breakdown(arguments):
     out.append("\nThe clock tree rows are not in X or Y. A new gate stops only the branches below it, so "
                "they bound what gates placed high in the tree can add.")
     bound = idle_share * total_idle + stream_share * total_stream
+    if arguments.saving <= 0:
+        out.append(f"\nWith every ungated register stopped for the whole run, X = {total_idle:.2f} mW and "
+                   f"Y = {total_stream:.2f} mW, so {idle_share:.4f} X + {stream_share:.4f} Y = {bound:.2f} mW, "
+                   f"the most that gating the remaining ungated registers could still save.\n")
+        finish(arguments, out, trace, runs, bound)
+        return
     verdict = "meets" if bound >= arguments.saving else "falls short of"
     out.append(f"\nWith every ungated register stopped for the whole run, X = {total_idle:.2f} mW and "
                f"Y = {total_stream:.2f} mW, so {idle_share:.4f} X + {stream_share:.4f} Y = {bound:.2f} mW, "
@@ -597,6 +603,10 @@ def breakdown(arguments):
         out.append(f"{text}, {short:.2f} mW short. That must come from streaming (Y of at least "
                    f"{short / stream_share:.2f} mW) or from other rows.\n")
 
+    finish(arguments, out, trace, runs, bound)
+
+
+def finish(arguments, out, trace, runs, bound):
     text = "\n".join(out)
     arguments.output.write_text(text)
     print(f"power_breakdown: {arguments.output}: {len(trace.registers)} registers "
@@ -636,7 +646,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock port")
     parser.add_argument("--stoppable-clock", action="append", default=[],
                         help="clock whose ungated registers may stop while idle")
-    parser.add_argument("--saving", type=float, default=9.5, help="power to be saved (mW)")
+    parser.add_argument("--saving", type=float, default=9.5, help="power to be saved (mW); 0 states the bound alone")
     parser.add_argument("--title", default="the routed layout")
     parser.add_argument("-o", "--output", type=Path, required=True)
     arguments = parser.parse_args()

@@ -71,9 +71,9 @@ endef
 # ====================================================================
 
 # $(1) configuration name, $(2) netlist, $(3) title, $(4) table,
-# $(5) whole run's folder
+# $(5) whole run's folder, $(6) more options
 define lp_breakdown
-	python3 -B flow/power_breakdown.py --netlist $(2) --netlist-label '$(notdir $(2)) of $(3)' --title '$(3)' \
+	python3 -B flow/power_breakdown.py --netlist $(2) --netlist-label '$(notdir $(2)) of $(3)' --title '$(3)' $(6) \
 	  --whole $(call lp_config,$(1),whole) $(5) \
 	  $(foreach window,$(LP_WINDOWS),--window $(window) $(call lp_config,$(1),$(window)) $(call lp_folder,$(1),$(window))) \
 	  --streaming $(LP_STREAMING) $(LP_CLOCKS) -o $(4)
@@ -121,9 +121,13 @@ lp-breakdown: lp-final
 	$(call lp_power_run,$(LP_RESPIN),idle)
 	$(call lp_power_run,$(LP_RESPIN),stream)
 	$(call lp_power_run,$(LP_RESPIN),tail)
-	$(call lp_breakdown,$(LP_RESPIN),$(LP_RESPIN_NETLIST),release 1.6,$(LP_RESPIN_TABLE),$(call lp_folder,$(LP_RESPIN),whole))
+	$(call lp_breakdown,$(LP_RESPIN),$(LP_RESPIN_NETLIST),release 1.6,$(LP_RESPIN_TABLE),$(call lp_folder,$(LP_RESPIN),whole),--saving 0)
 
-.PHONY: lp-breakdown
+# The table alone, from the four runs of lp-breakdown
+lp-breakdown-table:
+	$(call lp_breakdown,$(LP_RESPIN),$(LP_RESPIN_NETLIST),release 1.6,$(LP_RESPIN_TABLE),$(call lp_folder,$(LP_RESPIN),whole),--saving 0)
+
+.PHONY: lp-breakdown lp-breakdown-table
 
 # ====================================================================
 # Clock tree drivers
