@@ -428,4 +428,5 @@ include eco/bad_pixel.mk
 include lowpower/low_power.mk
 include lowpower/breakdown.mk
 include lowpower/trials.mk
+include lowpower/pictures.mk
 include tools/bench.mk
