@@ -59,6 +59,10 @@ foreach inst [$block getInsts] {
 # A resized cell keeps its place but not its pin shapes
 set power_recovery [info exists ::env(CE_ECO_RECOVER_POWER)]
 if {$power_recovery} {
+  # The recovery also upsizes cells, and without the flow's list it
+  # took sdfrbp_2 flops, which the scan checks do not accept (run
+  # low_power_01)
+  set_dont_use $::env(DONT_USE_CELLS)
   set masters_before [dict create]
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
