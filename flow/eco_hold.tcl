@@ -89,7 +89,12 @@ if {$power_recovery} {
   repair_timing -recover_power $::env(CE_ECO_RECOVER_POWER) -setup_margin $::env(CE_ECO_SETUP_MARGIN) -verbose
   report_slack "after power recovery, before"
 }
-repair_timing -hold -setup_margin 0 -hold_margin $::env(CE_ECO_HOLD_MARGIN) -verbose
+# A variant may keep setup slack in hand while hold is repaired
+set hold_setup_margin 0
+if {[info exists ::env(CE_ECO_HOLD_SETUP_MARGIN)]} {
+  set hold_setup_margin $::env(CE_ECO_HOLD_SETUP_MARGIN)
+}
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $::env(CE_ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 

@@ -51,11 +51,16 @@ lp-copy: $(LP_DESIGN)
 
 LP_FLOW_CONFIG ?= flow/config_low_power.mk
 
-# After routing, cells on paths with slack are downsized down to this
-# setup margin on the extracted parasitics, which holds sign-off's
-# 0.10 ns with room for its maximum RC (flow/eco_hold.tcl)
-LP_SETUP_MARGIN  ?= 0.25
-LP_RECOVER_POWER ?= 100
+# After routing, setup is repaired to this margin on the extracted
+# parasitics and cells on paths with more slack are downsized to it,
+# and hold repair then keeps LP_HOLD_SETUP_MARGIN (flow/eco_hold.tcl).
+# Sign-off's maximum RC reads about 0.125 ns less than the nominal
+# extraction: with 0.25 and no margin in hold repair, run low_power_02
+# ended at +0.211 ns nominal and +0.086 ns at sign-off, below the
+# specification's +0.10 ns.
+LP_SETUP_MARGIN      ?= 0.40
+LP_HOLD_SETUP_MARGIN ?= 0.20
+LP_RECOVER_POWER     ?= 100
 
 # The flow's constraints relax the reset input's paths, which in shift
 # mode are single-cycle hold paths into the reset synchronizers (run
@@ -69,6 +74,7 @@ LP_MAKE = $(MAKE) --no-print-directory COMPACT=$(LP) COMPACT_FLOW_CONFIG=$(LP_FL
           COMPACT_EXTRA_PLACE_INPUTS="$(SPARE_PLACE_SCRIPTS)" SCAN_SPARES='spare_*_flop_*' \
           COMPACT_RTL_FILES="$(LP_RTL_FILES)" COMPACT_DESIGN=$(LP_DESIGN) \
           COMPACT_ECO_SETUP_MARGIN=$(LP_SETUP_MARGIN) COMPACT_ECO_RECOVER_POWER=$(LP_RECOVER_POWER) \
+          COMPACT_ECO_HOLD_SETUP_MARGIN=$(LP_HOLD_SETUP_MARGIN) \
           COMPACT_ECO_SHIFT_SDC=$(LP_SHIFT_SDC) COMPACT_ECO_SHIFT_HOLD_MARGIN=$(LP_SHIFT_HOLD_MARGIN)
 
 LP_STEPS = synth floorplan place cts route final timing grt classes congestion check equiv scan-sim x-sim \
