@@ -150,3 +150,20 @@ lp-tree-counts-negative: lp-final
 	@echo "lp-tree-counts-negative: the cut register stopped the count, as expected"
 
 .PHONY: lp-tree-counts lp-tree-counts-negative
+
+# ====================================================================
+# Hold cells
+# ====================================================================
+
+# Hold cells, their chains and their power on the whole workload run,
+# release 1.5 beside release 1.6; needs the whole runs' instance tables
+lp-hold-chains:
+	mkdir -p $(LP_POWER_HOME)
+	python3 -B flow/hold_chains.py $(BAD_RESULTS)/6_final.v $(call lp_folder,$(LP_BASE),whole)/power/instances.tsv \
+	  > $(LP_POWER_HOME)/hold_chains_1_5.txt || { cat $(LP_POWER_HOME)/hold_chains_1_5.txt; false; }
+	python3 -B flow/hold_chains.py $(LP_RESULTS)/6_final.v $(call lp_folder,$(LP_RESPIN),whole)/power/instances.tsv \
+	  > $(LP_POWER_HOME)/hold_chains_1_6.txt || { cat $(LP_POWER_HOME)/hold_chains_1_6.txt; false; }
+	paste $(LP_POWER_HOME)/hold_chains_1_5.txt $(LP_POWER_HOME)/hold_chains_1_6.txt
+
+.PHONY: lp-hold-chains
+
