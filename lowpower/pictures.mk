@@ -8,7 +8,7 @@
 # release 1.5's DEF has a rule of its own that would recheck and may
 # rebuild the ECO chain. Release 1.5's registers are drawn as well, for
 # comparison with the respin's gating.
-LP_PICTURE_RUN     = $(or $(PICTURE_RUN),low_power_01)
+LP_PICTURE_RUN     = $(or $(PICTURE_RUN),low_power_03)
 LP_PICTURE_THREADS = 4
 LP_PICTURE_HOME    = build/lp_pictures
 LP_ROUTED          = $(LP_RESULTS)/6_final.def $(LP_RESULTS)/6_final.v
