@@ -8,9 +8,10 @@
 # on its routed layout (the whole workload run, as for release 1.6):
 #
 #   lp_none   release 1.5's RTL (two patches) in the respin's flow
-#   lp_banks  + the bank gates of the third patch, without the two
-#             group gates (their enables held at 1, so that synthesis
-#             removes them)
+#   lp_banks  + the bank gates of the third patch, with the group gates
+#             (one in each segment, one in the region map) held open:
+#             their enables are tied to 1, and synthesis keeps the
+#             instantiated cells
 #   lp_gates  + the group gates: the whole third patch
 #   low_power + downsizing on paths with slack after routing
 #             (release 1.6)
@@ -22,7 +23,7 @@ LP_TRIAL_HOME    = build/lp_trials
 LP_TRIAL_NAMES   = lp_none lp_banks lp_gates
 LP_TRIAL_TABLE   = $(LP_TRIAL_HOME)/gains.txt
 
-# The bank-gate patch is the third patch with both group gates' enables
+# The bank-gate patch is the third patch with the group gates' enables
 # tied to 1; each edit must match exactly once
 $(LP_TRIAL_HOME)/lp_banks.patch: $(LP_PATCH)
 	mkdir -p $(LP_TRIAL_HOME)
