@@ -712,3 +712,125 @@ stopped on the forced net at 9, the DEF compare failed on the moved
 wire and the mask compare on the moved cell. The model tests passed
 (141). Release 1.5 is the next metal-only change
 that B4 in Table 9 names as its last cover.
+
+11. Low-power respin
+====================
+
+Release 1.6 lays out release 1.5's function anew, from synthesis on,
+with a third patch that gates the clocks of registers that hold in most
+cycles, to draw 15% less power on the workload run (specification,
+section on builds). Its plan (Compare engine architecture, section 14)
+had one design review before the work, against the requirements, the
+plan and the released project (release 1.5). Table 11 gives its
+findings P1 to P5 as that review gives them, each with the fix and the
+check or run that covers it. No requirement was eased: the respin keeps
+the spare-cell base's limits and adds the power goal, a bound on the
+workload run's length and a floor on setup slack.
+
+.. list-table:: Table 11. Findings on the low-power respin's plan
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - power_mw is the workload's energy over its length. The 512 map
+       writes of the workload run take about 72 us of its 97 to 100
+       us. At an idle power of 30 mW, eight more fabric cycles per map
+       access (a slower handshake, or a wake-up cycle of a gated
+       branch) stretch the run by 39 us and bring the average to about
+       53.7 mW while the energy rises; one more cycle per access meets
+       53.6 mW. A faster handshake raises the figure the other way.
+     - High
+     - A locked goal bounds the run's length at 100.5 us (release
+       1.5's run lasts about 99.6 us in the RTL bench, 12,698 pixel
+       clock cycles), so the power goal acts as an energy goal. RTL
+       changes keep the handshake timing: the region map's gate is open
+       while a request is pending, so that no access waits for it to
+       wake.
+     - Sign-off's goals on power_mw and workload_ns. The phase times
+       of the respin's RTL run against release 1.5's (make
+       lp-phases-respin, which must find them equal). The run records
+       give both figures for releases 1.5 and 1.6.
+   * - P2
+     - The first breakdown counted all 9,430 flops as clocked in every
+       cycle (26 mW). Release 1.5 already gates about 4,230 of them
+       (aligners, interpolator banks, sorters, defect_compare), which
+       stop during the map load. Stopping all remaining flops over the
+       idle three quarters of the run saves at most about 10.6 mW
+       against the 9.5 mW needed, and the fabric side, config_sync, run
+       control and the region map must keep clocking then.
+     - Medium
+     - The breakdown counts gated and ungated registers apart and
+       states X and Y (saving while idle and while streaming, 0.76 X +
+       0.24 Y of at least 9.5 mW). The first measured table shows where
+       the saving can come from before layout work starts, and measures
+       are added where it falls short.
+     - The breakdown of release 1.5 (make lp-breakdown-base,
+       runs/power_breakdown_bad_pixel.rst) and the same table for
+       release 1.6 (make lp-breakdown,
+       runs/power_breakdown_low_power.rst); the script's negative case
+       (make lp-breakdown-negative).
+   * - P3
+     - Unit-group gates that close while the pipeline idles also close
+       during a pixel reset. ram_clear, asserted synchronously at the
+       third pixel clock edge after rst_pix_n falls, clears the region
+       map's access and read delays and the SRAM drive registers only
+       on clock edges. A reset during a map read with the delays at
+       3'b010 leaves them stale; after release, the next read's
+       map_done rises early and the fabric receives data from before
+       the reset for an entry not yet read.
+     - High
+     - Each group gate (u_segment_gate in a line segment, u_map_gate
+       in region_map) is open while ram_clear is asserted, and the
+       region map's gate is open while a map access or an apply is
+       pending (request_pending).
+     - The bench's runs reset_map and reset_apply on files.synth and
+       on the final netlist in sign-off's gate-level runs; the
+       four-state run (make lp-x-sim); the bench with the patch's
+       assertions (make lp-assert-sim). The probes of make
+       lp-gate-probes show what the bench holds: without ram_clear in
+       the map gate's enable the runs resets and test_mode fail, but
+       without request_pending in it, or without ram_clear in the
+       segment gate's enable, every run passes (a listed weakness).
+   * - P4
+     - Both equivalence checks were to run against files.synth, the
+       synthesis that inserts the gates. A gate that serves two
+       register banks on one bank's enable alone is in files.synth and
+       in the layout netlist, so both checks pass, and the RTL bench
+       runs only on the RTL in continuous integration.
+     - Medium
+     - The project's equivalence run proves the layout netlist against
+       the patched RTL with scan_en held at 0, as in every earlier
+       release; sign-off's equivalence check alone uses files.synth.
+     - make lp-equiv, in continuous integration (its lane of release
+       1.6) and in make signoff; sign-off's rtl and gate-level checks.
+   * - P5
+     - "Larger clusters" in the tree breaks the kit's fanout limit of
+       8, which sign-off holds on clock nets too. The 8,721 pixel-clock
+       sinks need at least 1,091 leaf drivers however they are
+       grouped, and each new gate adds drivers.
+     - Low
+     - The tree measure is fewer upper levels and shorter leaf wires
+       from placing each gated bank together, within a fanout of 8.
+       Leaf and upper-level driver counts and the tree's power are
+       reported before and after.
+     - Sign-off's electrical check; the project's clock check (make
+       lp-check-clocks, on the database read from the hand-off DEF);
+       the driver counts of make lp-tree-counts and its negative case;
+       the clock group of the power table in the run records.
+
+On run low_power_03 (runs/low_power_03.rst) the whole sign-off passed
+its goals on power_mw (33.222 mW) and workload_ns (99,607.035 ns), its
+gate-level runs (24 of 24, reset_map and reset_apply among them on
+files.synth and the final netlist), its electrical check (fanout at
+most 8 on every net) and its equivalence check against files.synth.
+make signoff-lp passed the phase times, the four-state run, the bench
+with assertions, the project's equivalence run against the patched RTL
+and the clock check with every gated register counted. The tree counts
+show more drivers and levels than release 1.5's (P5), and the probes
+show two enable terms that the bench does not hold (P3); both are open
+items of release 1.6.

@@ -927,3 +927,127 @@ above Metal4.
 
 The chip's mask set for release 1.5 is release 1.4's with these seven
 masks cut again.
+
+13. Low-power respin (release 1.6)
+==================================
+
+Release 1.6 has release 1.5's function, ports, registers at the ports,
+throughput and latency, laid out again from synthesis on in release
+1.4's floorplan. It draws 33.2 mW on the workload run against release
+1.5's 63.1 mW, because clock gates stop the registers that hold in most
+cycles (Compare engine specification, section 10.3). Figures in this
+section come from run low_power_03.
+
+Boundary. The outline, the pins, their order and places, and the pin
+cells are release 1.5's, and sign-off's frozen check holds them against
+release 1.5's routed DEF. The LEF equals release 1.5's but for the
+antenna figures of its pins (564 lines, make lp-same-lef), so the
+chip's antenna check must be run again with release 1.6's LEF. Every
+mask changes: the chip takes release 1.6 as a full-mask revision.
+
+Timing views. The Liberty views by mode and corner are in
+views/low_power/, written from the routed layout as for release 1.5.
+Both trees are longer than release 1.5's, so the port arcs move. The
+registers of clk_pix are reached 1.924 to 2.275 ns after the pin
+(release 1.5: 1.581 to 1.860 ns) and those of clk_fab 1.317 to 1.499
+ns (1.051 to 1.225 ns) at the slow corner. Port budgets count from the
+registers' mean arrival and hold as before, but the chip must time the
+block with release 1.6's views.
+
+Scan. The 16 chains keep their pins and clocks and are stitched again
+by location, with 614 or 615 flops on clk_pix and 412 or 413 on clk_fab
+(release 1.5's chain 2 held 619 with the four flag flops). The order is
+new, so the chip's scan patterns must be generated from release 1.6's
+netlist.
+Every one of the 146 clock gates (sg13g2_slgcp_1) has its test enable
+on scan_en, so all of them are open in shift. In capture the gates
+follow their functional enables, which the pattern generator must
+model through the cell's GATE pin.
+
+Spare cells. The 64 islands of 18 cells stand at release 1.4's places,
+and none is in use: the bad-pixel term of release 1.5 is synthesized
+with the rest of the logic. A later metal-only change of release 1.6
+has every spare free.
+
+Power. Table 17 gives sign-off's power by group and phase for both
+releases, from the whole workload run and from its windows (make
+lp-breakdown-base, make lp-breakdown; runs/power_breakdown_bad_pixel.rst
+and runs/power_breakdown_low_power.rst). The idle phases (resets,
+configuration, the load of all 512 map entries) take 76% of the run and
+streaming 24%. The window figures are each phase's mean power. The
+macros' and registers' Liberty power depends on pin states, so the
+windows' energies do not add up to the whole run's, and the whole run
+is the figure that the limit judges.
+
+.. list-table:: Table 17. Power by group and phase, mW (typical corner)
+   :header-rows: 1
+
+   * - Group
+     - 1.5 whole run
+     - 1.6 whole run
+     - 1.5 idle
+     - 1.6 idle
+     - 1.5 streaming
+     - 1.6 streaming
+   * - Clock network
+     - 15.198
+     - 7.485
+     - 13.050
+     - 4.055
+     - 22.078
+     - 18.433
+   * - Sequential
+     - 37.527
+     - 15.893
+     - 29.031
+     - 2.158
+     - 67.943
+     - 55.174
+   * - Combinational
+     - 6.449
+     - 5.888
+     - 0.115
+     - 0.091
+     - 26.696
+     - 24.409
+   * - Macros
+     - 3.956
+     - 3.956
+     - 0.022
+     - 0.022
+     - 53.042
+     - 53.041
+   * - Total
+     - 63.130
+     - 33.222
+     - 42.217
+     - 6.326
+     - 169.759
+     - 151.058
+
+Leakage is 0.02 mW in both. Most of the saving falls in the idle
+phases, where the gated registers and their branches stop (35.9 mW
+less), and some while streaming (18.7 mW less), where the segments'
+gather and capture registers and the configuration copies load only
+when a pair moves. The macros' power is unchanged. The static IR drop
+at release 1.6's power is given in Table 18 with release 1.5's.
+
+.. list-table:: Table 18. Static IR drop at sign-off's power
+   :header-rows: 1
+
+   * - Release
+     - Power (mW)
+     - VDD
+     - VSS
+   * - 1.5 (run bad_pixel_01)
+     - 63.1
+     - 0.25% (3.05 mV)
+     - 0.21%
+   * - 1.6 (run low_power_03)
+     - 33.2
+     - 0.15% (1.81 mV)
+     - 0.11% (1.30 mV)
+
+The workload run lasts 99,607 ns in both releases, and the phase times
+of the respin's RTL run equal release 1.5's (make lp-phases-respin), so
+the handshakes keep their timing and the figure is an energy saving.

@@ -549,3 +549,117 @@ on commit 6fe527c.
 - CI no longer builds releases 1.2 and 1.3 (.ci/run passed in 1,160 s on
   a clean clone of commit bbe4cf0, run alone); make signoff builds, checks
   and signs off all six releases.
+
+7. Release 1.6, low-power respin
+================================
+
+7.1 Design
+----------
+
+Release 1.6 has release 1.5's function and draws 15% or more less power
+on the workload run: at most 53.6 mW against release 1.5's 63.13 mW
+(Compare engine architecture, section 14). It is a new layout, from
+synthesis on, of the released RTL with the mask and bad-pixel patches
+and a third patch (eco/low_power.patch) that adds 83 clock gates: bank
+gates on the registers that hold in most cycles and a group gate in
+each line segment and in the region map (specification, section 10.3).
+After routing, the repair stage downsizes cells on paths with slack to
+a setup margin of 0.25 ns on the extracted parasitics, then repairs
+hold in function and in shift mode.
+
+The layout keeps release 1.4's floorplan (die, rows, macros, pin cells,
+spare islands and supply grid, compared by make lp-check-floorplan) and
+release 1.5's outline, pins and pin order. Its sign-off configuration,
+signoff/compare_engine_low_power.toml, includes the locked limits
+signoff/compare_engine_low_power.limits.toml: release 1.4's limits with
+the power goal, a bound of 100.5 us on the workload run and a setup
+slack of at least +0.10 ns. make lp-final builds the layout as the flow
+variant low_power, with its patched copy in build/low_power, and make
+signoff-lp signs it off. The findings of its design review and their
+covers are given in the design review, section 11. The integration
+notes, section 13, give what changes for the chip.
+
+7.2 Status
+----------
+
+Release 1.6 is not yet released. Its layout is that of run low_power_03
+(commit d2bf14f, runs/low_power_03.rst), which draws 33.22 mW on the
+workload run, 47.4% less than release 1.5, with the run's length
+unchanged (99,607 ns) and setup slack of +0.279 ns at sign-off. Every
+own check of make signoff-lp passed on it, and its whole sign-off passed
+every check but the record, for which runs/signoff.csv had no row yet.
+The clean-checkout make signoff, the run with --record and the release
+sign-off are recorded in runs/release_1_6.rst once made.
+
+7.3 Open items
+--------------
+
+- The tree has more levels and drivers than release 1.5's, where the
+  plan expected fewer upper levels. clk_pix has 1,286 leaf drivers and
+  474 buffers and 142 gates above them in 12 levels (release 1.5: 1,195,
+  291 and 63 in 10), and clk_fab 118 leaf drivers and 50 buffers and 4
+  gates above them in 9 levels (131, 28, 0 and 6), as make
+  lp-tree-counts counts them. Its insertion is longer (clk_pix 1.924 to
+  2.275 ns, skew 0.351 ns) but within the limits. The flow does not
+  place a gated bank together beyond what the placer does on its own.
+  The clock group still fell from 15.20 to 7.48 mW, because the gates
+  stop the branches below them.
+- Each measure was judged on a routed layout of its own (the trials of
+  runs/low_power_runs.rst), not by a power estimate at placement or
+  after the tree, as the plan asked. The whole flow takes under three
+  minutes, and sign-off's power check five.
+- Power recovery after routing saved 0.06 mW (33.27 to 33.22 mW).
+  Hold repair was left as the flow makes it: 2,316 hold cells (release
+  1.5: 1,467), of which 1,156 are delay cells, and 1,609 stand in
+  chains of two to six cells that fewer delay cells could replace
+  (make lp-hold-chains). All hold cells together draw 0.19 mW on the
+  workload run, so no chain was replaced.
+- Sign-off builds the bench in Verilator without its assertions. The
+  third patch's assertions run in make lp-assert-sim alone (12 runs in
+  the team's simulator), which make signoff runs and CI does not.
+- The bench does not hold two terms of the group gates' enables: with
+  request_pending taken out of the region map's gate, or ram_clear out
+  of the segment gate, every bench run passes (make lp-gate-probes).
+  The map gate's ram_clear term is held (runs resets and test_mode
+  fail without it). The plan's failing case for request_pending (a
+  slower handshake) is covered by the run's length and the phase times
+  alone.
+- Four mutants of the respin's RTL survive the locked bench (26 of 30
+  caught, at least 85% asked; 20 of 20 in control). Bit 1 of the
+  difference's magnitude is release 1.0's survivor. The three new ones
+  are the clock of config_registers' write gate inverted at the cell
+  (the bank then loads on the falling edge, half a cycle early, which a
+  bench without delays may not see; argued, not proved); ram_clear
+  stuck at 0 in line segment 1, as the probes found for the segment
+  gate's term; and the region map's address load on load_delay[0]
+  stuck off. None was proved to change no output. The bench is locked
+  and was not extended, so they stand as listed misses (mutants.csv of
+  the sign-off run).
+- The shift mode's hold pass fixed u_clear_pix's first stage by two
+  delay cells (1.24 ns) on the pixel reset's trunk, which every reset
+  recovery path in function mode crosses. Reset recovery slack fell
+  from +1.330 to +0.403 ns. A delay cell at that stage's D pin alone
+  would have served.
+- cand_data while cand_valid is low was not compared with release
+  1.5's. Its registers now load only with a record, so the value
+  between records may differ; the interface defines cand_data only with
+  cand_valid high, and equivalence proves the layout against the
+  patched RTL, not against release 1.5's RTL.
+- The windows' energies do not add up to the whole run's (3,202 against
+  2,451 nJ of internal power), because the macros' and registers'
+  Liberty power depends on pin states. The phase figures are each
+  window's mean, and only the whole run is judged.
+- lp_none, release 1.5's RTL in the respin's flow, draws 63.94 mW, 0.81
+  mW above release 1.5's layout, with its own tree. The gains are taken
+  from that trial, and the difference is not explained further.
+- The placed cell count is 89,599 against the planned 96,300 of the base
+  (within the check's 10%), because the gates take the enable
+  multiplexers out of about 2,900 register bits.
+- The first global route left 10 gcell edges over capacity by one
+  track (2 vertical), as release 1.4's left 5. Detailed routing ended
+  with no violation, and sign-off's routing check is clean.
+- The chip's antenna check has not been run with release 1.6's LEF,
+  whose antenna figures differ from release 1.5's on 564 lines.
+- Release 1.5's open items that concern the base stand: decks without
+  the kit's extra and density rules, SRAMs as black boxes in LVS, the
+  assumed pitch of the chip's TopMetal2 straps.

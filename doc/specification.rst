@@ -552,6 +552,45 @@ TopMetal2, which belongs to the chip. The block's share of the static
 IR drop is 3% per rail, fed where the chip's TopMetal2 straps cross the
 block's pins as the integration notes state.
 
+10.3 Clock gating of release 1.6
+--------------------------------
+
+Release 1.6 gates the clocks of the registers that hold in most cycles,
+through a third patch applied after the mask and bad-pixel patches
+(eco/low_power.patch). Every gate is the kit's sg13g2_slgcp_1 through
+the clock_gate wrapper, with its test enable on scan_en, so that every
+gate is open in shift mode and the 16 chains shift through it. Each
+enable is the load condition that its registers already had, or a
+registered superset of it, so that ports, handshakes and latency stay
+release 1.5's cycle for cycle.
+
+- Bank gates. The line segments' gather, write data, capture and pair
+  registers; config_sync's held request, configuration copy, read data
+  and both pixel-side banks; the region map's position, write data,
+  read capture, lookup, entry, window, threshold and read data
+  registers; the FIFO's and packer's write data, read capture, prefetch,
+  output and record registers; one gate for each holding bank of
+  config_registers, tap_setup, run_control and pixel_input. The AHB
+  target gives the pitch and request phases, so that no enable reads
+  hwdata.
+- Group gates. u_segment_gate in each line segment and u_map_gate in
+  the region map stop the whole unit's branch of the tree while it
+  idles. Both are open while ram_clear is asserted, since the access
+  and read delays and the SRAM drive registers clear only on clock
+  edges. The map's gate is also open while the pixel side has a map
+  access or an apply pending, while any of its delay lines, lookups or
+  macro accesses is active, so that no access waits for it to wake.
+  The segments' write_turn register stays on the free clock, so that
+  the macros' write and read turns fall on release 1.5's cycles.
+
+The patched design has 146 clock gates (release 1.5: 63). The tree
+keeps the limits of this section: leaves of at most eight sinks,
+insertion at most 2.5 ns and skew at most 0.5 ns over every register,
+gated ones included. On the workload run (test=workload, seed 1, typical
+corner, whole run) release 1.6 draws 33.22 mW against release 1.5's
+63.13 mW (run low_power_03); the integration notes give the power by
+phase and by group.
+
 11. Speed grade 140 MHz
 =======================
 
@@ -630,7 +669,11 @@ islands and a fixed cell at every pin, in release 1.3's outline with
 its limits unchanged. Release 1.5 adds the bad-pixel code of section
 2.5 as a metal-only ECO on release 1.4's routed database, so that the
 chip keeps the base's masks below Metal1, with release 1.4's limits.
-Table 14 gives the builds beside release 1.1.
+Release 1.6 is a new layout of release 1.5's function, from synthesis
+on, in release 1.4's floorplan and release 1.5's outline and pins, with
+the clock gating of section 10.3 to draw at most 53.6 mW on the
+workload run, 15% less than release 1.5. Table 14 gives the builds
+beside release 1.1.
 
 .. list-table:: Table 14. Builds of the standard grade
    :header-rows: 1
@@ -640,18 +683,23 @@ Table 14 gives the builds beside release 1.1.
      - Compact derivative (release 1.3)
      - Spare-cell base (release 1.4)
      - Metal-only ECO (release 1.5)
+     - Low-power respin (release 1.6)
    * - Die
      - 2504.64 x 1568.70 um, 3,929,029 um2
      - 2504.64 x 1409.94 um, 3,531,392 um2 (389,637 um2 less)
      - release 1.3's, frozen
      - release 1.4's, frozen
+     - release 1.5's outline, frozen
    * - Core, starting utilization
      - 2473.92 x 1538.46 um, 0.62
      - 2473.92 x 1379.70 um, 0.690
      - release 1.3's core
      - release 1.4's core and placement, frozen
+     - release 1.4's core; 0.67 start from the respin's own synthesized
+       area, 0.708 as placed (run low_power_03)
    * - Aspect ratio (width to height)
      - 1.597
+     - 1.776
      - 1.776
      - 1.776
      - 1.776
@@ -663,16 +711,21 @@ Table 14 gives the builds beside release 1.1.
        fixed pin cell at every pin
      - release 1.4's, frozen, with a LEF equal to release 1.4's byte
        for byte
+     - release 1.5's names, sides, order and places, frozen, with
+       release 1.4's pin cells; LEF equal to release 1.5's but for
+       antenna figures
    * - Macros
      - release 1.0's floorplan
      - the derivative's (memory plan, section 4)
      - release 1.3's places
      - release 1.4's places
+     - release 1.4's places and orientations
    * - Supply straps
      - TopMetal1 at the chip's TopMetal2 pitch
      - the same
      - the same
      - the same, with TopMetal1 and TopVia1 frozen
+     - release 1.4's grid
    * - Spare cells
      - none
      - none
@@ -681,27 +734,34 @@ Table 14 gives the builds beside release 1.1.
      - 53 of release 1.4's spare cells from 22 islands reconnected
        in Metal1 to Metal4, no cell added, removed or moved (run
        bad_pixel_01)
+     - release 1.4's 64 islands at their places, every spare unused:
+       the bad-pixel term is synthesized with the rest of the logic
    * - Sign-off configuration
      - signoff/compare_engine_care_mask.toml
      - signoff/compare_engine_compact.toml
      - signoff/compare_engine_spare.toml
      - signoff/compare_engine_bad_pixel.toml
+     - signoff/compare_engine_low_power.toml
    * - Locked limits
      - signoff/compare_engine.limits.toml
      - signoff/compare_engine_compact.limits.toml
      - signoff/compare_engine_spare.limits.toml (release 1.3's,
        unchanged)
      - signoff/compare_engine_spare.limits.toml (release 1.4's)
+     - signoff/compare_engine_low_power.limits.toml (release 1.4's,
+       with the power goal, the run's length and the setup slack floor)
    * - Build folder, flow variant
      - build/care_mask, care_mask
      - build/compact, compact
      - build/spare, spare
      - build/bad_pixel, bad_pixel
+     - build/low_power, low_power
    * - Make targets (layout, sign-off)
      - eco, signoff-eco
      - compact-final, signoff-compact
      - spare-final, signoff-spare
      - bad-layout, signoff-bad
+     - lp-final, signoff-lp
 
 The derivative's flow, settings and checks are its own
 (compact/compact.mk, flow/config_compact.mk); run records are in

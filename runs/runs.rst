@@ -385,3 +385,63 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,495,924 (73.6%)
      - release_1_5.rst
+   * - lp_none
+     - d2bf14f
+     - Release 1.6 trial: release 1.5's RTL in the respin's flow, to GDS; sign-off power 63.94 mW
+     - +0.398
+     - 0.0
+     - +0.082
+     - 3
+     - 0
+     - 1,497,590 (73.7%)
+     - low_power_runs.rst
+   * - lp_banks
+     - d2bf14f
+     - Release 1.6 trial: bank gates, group gates held open; sign-off power 35.54 mW
+     - +0.288
+     - 0.0
+     - +0.095
+     - 0
+     - 0
+     - 1,456,327 (72.5%)
+     - low_power_runs.rst
+   * - lp_gates
+     - d2bf14f
+     - Release 1.6 trial: the whole third patch, no power recovery; sign-off power 33.27 mW
+     - +0.274
+     - 0.0
+     - +0.093
+     - 10
+     - 0
+     - 1,463,341 (72.7%)
+     - low_power_runs.rst
+   * - low_power_01
+     - 6d99cfb
+     - Release 1.6 to GDS, power 33.22 mW; scan shift failed on 20 sdfrbp_2 flops from power recovery
+     - +0.201
+     - 0.0
+     - +0.097
+     - 10
+     - 0
+     - n/a
+     - low_power_runs.rst
+   * - low_power_02
+     - ffd805f
+     - Release 1.6 to GDS, every own check passed; whole sign-off failed goals on setup slack (+0.086 ns at sign-off) and the record
+     - +0.211
+     - 0.0
+     - +0.096
+     - 10
+     - 0
+     - n/a
+     - low_power_runs.rst
+   * - low_power_03
+     - d2bf14f
+     - Release 1.6 to GDS, power 33.22 mW, every own check passed; whole sign-off passed all but the record
+     - +0.279 (sign-off)
+     - 0.0
+     - +0.089 (sign-off)
+     - 10
+     - 0
+     - 1,454,206 (72.4%)
+     - low_power_03.rst
