@@ -17,7 +17,38 @@ it. Release 1.5 draws 63.130 mW (run bad_pixel_01,
 runs/power_breakdown_bad_pixel.rst). The release's own run is
 low_power_03 (runs/low_power_03.rst).
 
-1. Gain of each measure
+1. Release 1.5's breakdown against the plan
+============================================
+
+make lp-breakdown-base split release 1.5's 63.130 mW by group, unit
+and phase (runs/power_breakdown_bad_pixel.rst) before any layout work.
+The table sets its figures beside the plan's estimates (Compare engine
+architecture, section 14.2).
+
+==============================================  ===============  ===========================
+Item                                            Plan             Measured (release 1.5)
+==============================================  ===============  ===========================
+Streaming share of the run                      about a quarter  23.8% (23,704 of 99,607 ns)
+Segment macros while streaming                  about 58 mW      48.5 mW (region map 4.5 mW)
+Ungated flops, pixel clock and fabric clock     4,380 and 825    4,521 and 825, and 128 spares
+Power of the ungated flops                      about 14 mW      29.0 mW idle, 34.8 streaming
+Clock tree ahead of the existing gates          not estimated    12.9 mW
+==============================================  ===============  ===========================
+
+The plan counted the flops' clock pins alone at about 22 fJ a cycle;
+sign-off's per-instance power gives each ungated register about 43 fJ
+a cycle with its data and output, and the tree that feeds them comes on
+top. Stopping every ungated register would save X = 29.03 mW while
+idle and Y = 34.79 mW while streaming, 0.762 X + 0.238 Y = 30.40 mW,
+and with the units that must clock during the map load left running
+the idle phases alone still give 0.762 X = 15.61 mW. The 9.5 mW can
+therefore come from register gating while idle, the plan's own
+measures, with the tree ahead of the gates (12.9 mW) as a further
+source for gates high in the tree. No measure beyond the plan's was
+needed. Release 1.6 then saved X = 35.9 mW while idle and Y = 18.7 mW
+while streaming (runs/low_power_03.rst).
+
+2. Gain of each measure
 =======================
 
 Each measure was judged on a routed layout of its own, since the whole
@@ -71,7 +102,7 @@ lp_none lays out release 1.5's RTL at 0.81 mW above release 1.5
 floorplan. The difference lies in the clock group (15.88 against 15.20
 mW) and is not taken into the gains.
 
-2. Runs that failed
+3. Runs that failed
 ===================
 
 The first lp_none run stopped at the floorplan, whose check found a
@@ -120,7 +151,7 @@ repair (run low_power_03: +0.392 ns nominal, +0.279 ns at sign-off).
 Its record check also failed, since runs/signoff.csv had no row for
 the configuration yet.
 
-3. Probes of the group gates
+4. Probes of the group gates
 ============================
 
 make lp-gate-probes takes one term out of a group gate's enable in a
