@@ -78,12 +78,19 @@ LP_MAKE = $(MAKE) --no-print-directory COMPACT=$(LP) COMPACT_FLOW_CONFIG=$(LP_FL
           COMPACT_ECO_SHIFT_SDC=$(LP_SHIFT_SDC) COMPACT_ECO_SHIFT_HOLD_MARGIN=$(LP_SHIFT_HOLD_MARGIN)
 
 LP_STEPS = synth floorplan place cts route final timing grt classes congestion check equiv scan-sim x-sim \
-           early routed power-sources
+           early power-sources
 
 $(addprefix lp-,$(LP_STEPS)): lp-%: $(LP_DESIGN)
 	$(LP_MAKE) compact-$*
 
 .PHONY: $(addprefix lp-,$(LP_STEPS))
+
+# The routed subset of sign-off with the frozen boundary and the power
+# run, since the respin's goals hold power_mw and workload_ns
+lp-routed: lp-final
+	signoff run $(LP_CONFIG) --only $(ROUTED_CHECKS),frozen,power -j $(SIGNOFF_CORES) --out build/signoff/$(LP)_routed
+
+.PHONY: lp-routed
 
 lp-defs: $(LP_DESIGN)
 	$(LP_MAKE) $(LP_RESULTS)/3_place.def $(LP_RESULTS)/6_final.odb
