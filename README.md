@@ -141,13 +141,13 @@ The table gives the make targets.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: release 1.0's flow to GDS, the release 1.1 ECO to GDS with the model test and patched cases, the spare-cell base to GDS and release 1.5's patched copy and synthesis; then four lanes side by side: sign-off of the RTL of releases 1.0, 1.1 and 1.5 (lock, design, bench, mutants, coverage for 1.0 and 1.1) with the patched benches on the earlier RTL; release 1.0's placed-design, slack and clock checks, views and their check, netlist check, early and routed sign-off runs, equivalence and gate-level runs, and the ECO's equivalence; the base's pin-table check, placed-design check, early and routed sign-off runs and equivalence; release 1.5's ECO stage to GDS, DEF compare, goal check, mask compare, early and routed sign-off runs (with frozen) and equivalence; then the release 1.0, 1.1, 1.4 and 1.5 hashes |
+| `make ci` | The test command: release 1.0's flow to GDS, the release 1.1 ECO to GDS with the model test and patched cases, the spare-cell base to GDS and release 1.5's patched copy and synthesis; then four lanes side by side: sign-off of the RTL of releases 1.0, 1.1 and 1.5 (lock, design, bench, mutants, coverage for 1.0 and 1.1) with the patched benches on the earlier RTL; release 1.0's placed-design, slack and clock checks, views and their check, netlist check, early and routed sign-off runs, equivalence and gate-level runs, and the ECO's equivalence; the base's pin-table check, placed-design check, early and routed sign-off runs and equivalence; release 1.5's ECO stage to GDS, DEF compare, goal check, mask compare, early and routed sign-off runs (with frozen) and equivalence; release 1.6's patched copy, synthesis and layout to GDS, floorplan compare, early and routed sign-off runs (with frozen and power) and equivalence with the RTL; then the release 1.0, 1.1, 1.4 and 1.5 hashes |
 | `make final` | Synthesis, floorplan, placement, clock tree, routing with hold repair, and GDS, each stage saved under build/ |
 | `make check` | The placed design against the floorplan, cell count and scan targets |
 | `make check-clocks`, `make check-netlists` | Clock insertion and skew; the memory set of the netlists, GDS and views |
 | `make scan-sim`, `make x-sim`, `make equiv` | Scan shift through every chain, reset from X, equivalence with the RTL |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty and SDC per corner, netlist, SPEF at max and min RC), and their check against the routed block |
-| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off, for release 1.0, the release 1.1 ECO, the speed grade, the compact derivative, the spare-cell base and the release 1.5 ECO |
+| `make signoff` | Every level from a clean checkout to GDS, the views, the own checks, then the whole sign-off, for release 1.0, the release 1.1 ECO, the speed grade, the compact derivative, the spare-cell base, the release 1.5 ECO and the release 1.6 respin |
 | `make compact-final`, `make compact-check`, `make compact-check-negative`, `make compact-check-clocks`, `make compact-views`, `make compact-check-views`, `make compact-check-netlists`, `make compact-scan-sim`, `make compact-x-sim`, `make compact-equiv` | The compact derivative: synthesis to GDS in its own outline, its own checks (the stated 1.6:1 must fail the placed-design check) and views |
 | `make compact-pin-table`, `make compact-check-pin-table` | The derivative's pin table from the committed LEF, and the check that doc/pins_compact.rst is still that table |
 | `make compact-grt`, `make compact-classes`, `make compact-congestion`, `make compact-early`, `make compact-routed`, `make compact-power-sources`, `make check-release-1-2` | Judging a stage of the derivative (global route, slack by class, overflow by layer), its sign-off subsets and feed points; the release 1.2 DEF and netlist must be unchanged |
@@ -169,8 +169,13 @@ The table gives the make targets.
 | `make power-sources` | Supply feed points of the sign-off configuration from the routed layout |
 
 `make ci` is what continuous integration runs (`.ci/run`). It aims at
-about 30 minutes: .ci/run on a clean clone of commit bbe4cf0 passed in
-1,160 s (19.3 minutes), run alone. The whole `signoff run` of every
+about 30 minutes: .ci/run on a clean clone of commit cd17d7e, with an
+empty HOME, passed in 1,717 s (28.6 minutes). It was not run alone: a
+whole sign-off run of release 1.6 at six threads and lower priority ran
+beside it for all of that time, so the figure is an upper bound (commit
+bbe4cf0, without release 1.6's lane, passed in 1,160 s run alone). The
+release 1.6 lane is the last to end, since its routed run holds the
+power check. The whole `signoff run` of every
 configuration runs only in `make signoff`, outside CI, and so do the
 speed grade's and the compact derivative's flows and these own checks:
 
