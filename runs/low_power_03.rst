@@ -227,6 +227,17 @@ runs/signoff.csv had no row for the configuration before a run with
     figures: ... power_mw=33.222 period_ns=7.843 setup_slack_ns=0.27897 hold_slack_ns=0.088577 ...
     SIGNOFF FAIL compare_engine_low_power (not signed off): 31 passed; failed: record; not applicable: levels, faults
 
+``signoff run signoff/compare_engine_low_power.toml --record`` then ran
+on the same layout in the working build (commit cd17d7e, -j 8) and
+wrote the configuration's 16 figures into runs/signoff.csv::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS compare_engine_low_power: 31 passed; not applicable: levels, faults, record
+
+A first call of it, beside a CI run, was stopped by the machine's
+out-of-memory killer after 716 s (exit 137) and left no figure.
+
 The gate-level runs (gatesim) include reset_map and reset_apply on
 files.synth and on the final netlist. Release 1.6's record and its
 release sign-off from a clean build are in runs/release_1_6.rst.

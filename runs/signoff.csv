@@ -79,6 +79,22 @@ compare_engine_compact,setup_slack_ns,0.3862
 compare_engine_compact,synth_cells,82942
 compare_engine_compact,timed_endpoints,50977
 compare_engine_compact,wire_length_um,4.95278e+06
+compare_engine_low_power,bench_latency_cycles,15
+compare_engine_low_power,bench_pixels_per_cycle,4
+compare_engine_low_power,cell_area_um2,1.45421e+06
+compare_engine_low_power,core_area_um2,3.41327e+06
+compare_engine_low_power,die_area_um2,3.53139e+06
+compare_engine_low_power,excepted_endpoints,1676
+compare_engine_low_power,exceptions,13
+compare_engine_low_power,hold_slack_ns,0.088577
+compare_engine_low_power,latency_spread_cycles,0
+compare_engine_low_power,max_delays_ns,7.843
+compare_engine_low_power,period_ns,7.843
+compare_engine_low_power,power_mw,33.2218
+compare_engine_low_power,setup_slack_ns,0.278968
+compare_engine_low_power,synth_cells,76660
+compare_engine_low_power,timed_endpoints,51254
+compare_engine_low_power,wire_length_um,4.78797e+06
 compare_engine_spare,bench_latency_cycles,15
 compare_engine_spare,bench_pixels_per_cycle,4
 compare_engine_spare,cell_area_um2,1.49592e+06

@@ -90,12 +90,13 @@ them again.
 | 1.5, metal-only ECO | 6fe527c | bad_pixel_01 | 2f5a748 (ECO stage; commit bbe4cf0 built run bad_pixel_01) | runs/release_1_5.rst |
 | 1.6, low-power respin | not yet released | low_power_03 | d2bf14f | runs/low_power_03.rst |
 
-Release 1.6 is not yet signed off. Its layout, run low_power_03 of
+Release 1.6 is not yet released. Its layout, run low_power_03 of
 commit d2bf14f in the working build, passed every own check of make
-signoff-lp and every check of its whole sign-off but the record, which
-needs a run with --record first (runs/low_power_03.rst). It draws 33.22
-mW on the workload run against the goal of 53.6 mW. Its clean-checkout
-make signoff and release sign-off are still to be run.
+signoff-lp, and its whole sign-off with --record on commit cd17d7e
+ended with SIGNOFF PASS (31 passed; not applicable: levels, faults,
+record) and wrote its rows of runs/signoff.csv (runs/low_power_03.rst).
+It draws 33.22 mW on the workload run against the goal of 53.6 mW. Its
+clean-checkout make signoff and release sign-off are still to be run.
 
 Closed are the specification, reference model, RTL, testbench,
 constraints by mode, floorplan, scan, clock trees, routing, hold repair
