@@ -22,6 +22,9 @@ low_power_03 (runs/low_power_03.rst).
 
 make lp-breakdown-base split release 1.5's 63.130 mW by group, unit
 and phase (runs/power_breakdown_bad_pixel.rst) before any layout work.
+Run again on a new build of release 1.5 beside run low_power_03, it
+wrote the same table byte for byte. Release 1.5's 1,467 hold cells draw
+0.136 mW (make lp-hold-chains).
 The table sets its figures beside the plan's estimates (Compare engine
 architecture, section 14.2).
 

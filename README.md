@@ -81,7 +81,7 @@ the runs and commits that the table gives, and each release run gave
 them again.
 
 | Release | Commit | Figures from | Layout commit | Record |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | 72d4620 | route_08 | 72b04c5 | runs/release_1_0.rst |
 | 1.1 | 1142349 | eco_01 | 4b8ad6d | runs/release_1_1.rst |
 | 1.2, speed grade 140 MHz | 76abc5c | grade_05 | 910fa2f (working build of 2c061c9) | runs/release_1_2.rst |
