@@ -207,6 +207,13 @@ lp-check-release: lp-final
 	$(MAKE) --no-print-directory check-release check-release-1-1 check-release-1-2 check-release-1-3 \
 	  check-release-1-4 check-release-1-5
 
+# Release 1.6's routed DEF and netlist, as run low_power_03 and the
+# release build gave them (written from the working build of that run)
+check-release-1-6: lp-final
+	cd $(LP_RESULTS) && sha256sum --strict -c $(DESIGN_HOME)/lowpower/release_1_6.sha256
+
+.PHONY: check-release-1-6
+
 signoff-lp: lp-final lp-check-floorplan lp-check-floorplan-negative lp-check-placed lp-check-routed lp-check-clocks \
             lp-views lp-check-views lp-check-views-negative lp-same-lef lp-same-lef-negative lp-check-netlists \
             lp-scan-sim lp-x-sim lp-equiv lp-assert-sim lp-assert-sim-negative lp-phases-respin lp-tree-counts \
