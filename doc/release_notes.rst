@@ -582,14 +582,20 @@ notes, section 13, give what changes for the chip.
 7.2 Status
 ----------
 
-Release 1.6 is not yet released. Its layout is that of run low_power_03
+Release 1.6 is commit c628167. Its layout is that of run low_power_03
 (commit d2bf14f, runs/low_power_03.rst), which draws 33.22 mW on the
 workload run, 47.4% less than release 1.5, with the run's length
-unchanged (99,607 ns) and setup slack of +0.279 ns at sign-off. Every
-own check of make signoff-lp passed on it, and its whole sign-off passed
-every check but the record, for which runs/signoff.csv had no row yet.
-The clean-checkout make signoff, the run with --record and the release
-sign-off are recorded in runs/release_1_6.rst once made.
+unchanged (99,607 ns) and setup slack of +0.279 ns at sign-off. On a
+clean clone with an empty build folder and an empty HOME, make signoff
+rebuilt and signed off releases 1.0 to 1.6, each with SIGNOFF PASS,
+with the same DEF, netlist and views of release 1.6 as the working
+build, and signoff run --release ended with SIGNOFF PASS and nothing
+open (runs/release_1_6.rst). The figures were recorded with --record
+from the working build and compared by the clean build's runs.
+
+The hand-off views are the LEF and the Liberty files by mode and
+corner in views/low_power/. make lp-views rebuilds them with the GDS,
+netlist, SPEF and SDC.
 
 7.3 Open items
 --------------

@@ -445,3 +445,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,454,206 (72.4%)
      - low_power_03.rst
+   * - release_1_6
+     - c628167
+     - Low-power respin, make signoff of releases 1.0 to 1.6 from a clean checkout and release sign-off (PASS)
+     - +0.279 (sign-off)
+     - 0.0
+     - +0.089 (sign-off)
+     - 10
+     - 0
+     - 1,454,206 (72.4%)
+     - release_1_6.rst

@@ -69,7 +69,7 @@ counted at the time, clk_pix spanned 1.73 to 2.08 ns (skew 0.35).
 
 ## Status
 
-Releases 1.0 to 1.5 are signed off. Each was built from a clean
+Releases 1.0 to 1.6 are signed off. Each was built from a clean
 checkout of its commit, with `make ci` for release 1.0 and with `make
 signoff` (SIGNOFF PASS at every configuration) for releases 1.1 to 1.4,
 and `signoff run --release` on that build then ended with SIGNOFF PASS
@@ -88,22 +88,23 @@ them again.
 | 1.3, compact derivative | 3229f77 | compact_09 | 8bef95f | runs/release_1_3.rst |
 | 1.4, spare-cell base | 7410655 | spare_02 | 0401efd | runs/release_1_4.rst |
 | 1.5, metal-only ECO | 6fe527c | bad_pixel_01 | 2f5a748 (ECO stage; commit bbe4cf0 built run bad_pixel_01) | runs/release_1_5.rst |
-| 1.6, low-power respin | not yet released | low_power_03 | d2bf14f | runs/low_power_03.rst |
+| 1.6, low-power respin | c628167 | low_power_03 | d2bf14f | runs/release_1_6.rst |
 
-Release 1.6 is not yet released. Its layout, run low_power_03 of
-commit d2bf14f in the working build, passed every own check of make
-signoff-lp, and its whole sign-off with --record on commit cd17d7e
-ended with SIGNOFF PASS (31 passed; not applicable: levels, faults,
-record) and wrote its rows of runs/signoff.csv (runs/low_power_03.rst).
-It draws 33.22 mW on the workload run against the goal of 53.6 mW. Its
-clean-checkout make signoff and release sign-off are still to be run.
+Release 1.6 is signed off. make signoff on a clean clone of commit
+a4c007e, moved to commit c628167 (release 1.6's record rows) before
+release 1.6's part, with an empty HOME, rebuilt and signed off releases
+1.0 to 1.6 with SIGNOFF PASS at every configuration and the hashes of
+releases 1.0 to 1.5 (3.3 hours), and ``signoff run --release`` on that
+build ended with SIGNOFF PASS and nothing open (runs/release_1_6.rst).
+Its layout is run low_power_03's, byte for byte. It draws 33.22 mW on
+the workload run against the goal of 53.6 mW.
 
 Closed are the specification, reference model, RTL, testbench,
 constraints by mode, floorplan, scan, clock trees, routing, hold repair
 on the routed layout, GDS and the hand-off views, with sign-off passing
 on a clean rebuild. The release 1.1 ECO, the speed grade, the compact
-derivative, the spare-cell base and the metal-only ECO of release 1.5
-are closed in the same way, each with its flow variant,
+derivative, the spare-cell base, the metal-only ECO of release 1.5 and
+the low-power respin of release 1.6 are closed in the same way, each with its flow variant,
 configuration, views and records. The open-items list, tb/pending
 (locked, with the rows that the project may narrow or drop), holds no
 item.
