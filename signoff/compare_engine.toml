@@ -3,7 +3,7 @@
 # Sign-off configuration of the compare engine
 # ====================================================================
 
-include  = ["signoff/compare_engine.limits.toml", "signoff/compare_engine_common.toml", "signoff/compare_engine_power.toml"]
+include  = ["signoff/compare_engine.limits.toml", "signoff/compare_engine_common.toml", "signoff/compare_engine_crossings_1_6.toml", "signoff/compare_engine_power.toml"]
 design   = "design.json"
 patience = 3
 

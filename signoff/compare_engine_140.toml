@@ -3,7 +3,7 @@
 # Sign-off configuration of the 140 MHz speed grade (release 1.2)
 # ====================================================================
 
-include  = ["signoff/compare_engine_140.limits.toml", "signoff/compare_engine_common.toml", "signoff/compare_engine_power.toml"]
+include  = ["signoff/compare_engine_140.limits.toml", "signoff/compare_engine_common.toml", "signoff/compare_engine_crossings_1_6.toml", "signoff/compare_engine_power.toml"]
 design   = "$design"
 patience = 3
 
