@@ -429,4 +429,5 @@ include lowpower/low_power.mk
 include lowpower/breakdown.mk
 include lowpower/trials.mk
 include lowpower/pictures.mk
+include handshake/handshake.mk
 include tools/bench.mk
