@@ -54,6 +54,17 @@ lp-assert-sim-negative: $(LP_DESIGN)
 
 .PHONY: lp-assert-sim lp-assert-sim-negative
 
+# The same twelve runs on release 1.7's RTL and bench, with the third
+# patch's assertions
+hs-assert-sim: $(HS_DESIGN)
+	$(call assert_sim,$(ASSERT_DIR)/handshake,$(HS_RTL_FILES),$(HS_SRC)/tb/compare_engine_tb.sv,$(HS_DESIGN))
+	test `wc -l < $(ASSERT_DIR)/handshake/status.txt` = 12
+	test `wc -w < $(ASSERT_DIR)/handshake/runs.txt` = 12
+	! grep -v " exit 0 last BENCH PASS$$" $(ASSERT_DIR)/handshake/status.txt
+	@echo "ASSERT PASS: `wc -l < $(ASSERT_DIR)/handshake/status.txt` bench runs on release 1.7's RTL with its assertions"
+
+.PHONY: hs-assert-sim
+
 # ====================================================================
 # Probes of the group gates' enables
 # ====================================================================
