@@ -73,7 +73,7 @@ hs-bench-released: $(HS_RELEASED_DESIGN)
 	    || { echo "hs-bench-released: run $$run did not fail"; exit 1; }; \
 	done
 	test `grep -c "^ *fail run/" $(HS_HOME)/released_rtl.log` -eq `echo $(HS_CUT_RUNS) | wc -w`
-	grep -q "^BENCH FAIL cut_handshake" $(HS_SIGNOFF)_released_rtl/bench/run.test=reset_map,*.log
+	grep -q "^BENCH FAIL 72 of 72 cases with clk_pix stopped across a fabric reset failed" $(HS_SIGNOFF)_released_rtl/bench/run.test=reset_map,*.log
 	@echo "hs-bench-released: the patched bench fails on release 1.6's RTL in $(HS_CUT_RUNS)"
 
 .PHONY: hs-function hs-bench-released
