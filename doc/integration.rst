@@ -221,7 +221,9 @@ The macro clock pins are on the common clk_pix tree, reached 1.91 to
 rst_pix_n may be asserted at any time and is synchronized inside the
 block. rst_fab_n must be released synchronously to clk_fab by the
 fabric's reset controller, as the AHB reset is. Each reset must be held
-for at least 80 ns (8 clk_fab cycles). Either reset may come first, and
+for at least 8 clk_fab cycles, which is 80 ns in func mode and 320 ns
+in shift mode, and clk_pix must run during the power-up reset (Compare
+engine specification, section 7.2). Either reset may come first, and
 both must be asserted whenever test_mode changes.
 
 Outputs of a domain in reset fall asynchronously when the reset is
@@ -368,10 +370,15 @@ The region map has no reset, so software writes every map entry of the
 repeat cell before the first run. An unwritten entry gives an arbitrary
 threshold in silicon, and an unknown one in gate-level simulation,
 which then reaches the candidate stream and the input ready. After a
-pixel reset the engine must be applied again. After a request
-time-out (a stopped pixel clock) every apply and map access is refused
-until a pixel reset. The register map and every response are in the
-interface document.
+pixel reset the engine must be applied again. After a fabric reset,
+applies and map accesses end with ERROR until STATUS reads PIX_RESET = 0,
+and for longer while a stopped pixel clock holds a request from before
+the reset. After a request time-out (a stopped pixel clock) they end
+with ERROR until the pixel domain or the fabric has been reset. A map
+write or apply that timed out may still be carried out when the pixel
+clock restarts, so software repeats it once requests are accepted again.
+The register map and every response are in the Compare engine
+interface, sections 2 to 4.
 
 From release 1.1 on, the map code 255 masks its position, which then
 never reports a defect. Scribe lines, alignment marks and test

@@ -73,7 +73,11 @@ nothing.
 Address            Name      Access  Reset        Contents
 =================  ========  ======  ===========  ==================================================
 0x000              CONTROL   W       0            Bit 0 APPLY: a write of 1 requests an apply
-0x004              STATUS    R       0x5          Bit 0 BUSY, bit 1 CONFIGURED, bit 2 PIX_RESET
+0x004              STATUS    R       0x5          Bit 0 BUSY is run_busy (START, RUN and DRAIN).
+                                                   Bit 1 CONFIGURED is the configured state
+                                                   (Compare engine specification, section 6.1).
+                                                   Bit 2 PIX_RESET is high while the pixel domain
+                                                   is in reset.
 0x008              PITCH     RW      0x01000      Bits 16:0 pitch code Pq in 1/64 pixel
 0x00C              INFO      R       TAPS         Bits 2:0 the kernel length TAPS
 0x100 + 32t + 4i   COEF      RW      0            Bits 9:0 signed coefficient i of reference tap t
@@ -85,42 +89,59 @@ from 0 to TAPS - 1, oldest sample first. In a MAP entry, byte b holds the
 threshold of position 4e + b. From release 1.1 on, the code 255 masks its
 position, which then never gives a hit. Codes 0 to 254 set the threshold
 at 8 times the code in 1/8 grey level (Compare engine specification,
-section 2.5). In release 1.0 the code 255 is an ordinary threshold. Reads of CONTROL return 0.
-Status bits reach the fabric through synchronizers and lag the pixel
-domain by up to three clk_fab cycles. After a fabric reset they read
-BUSY = 1 and PIX_RESET = 1 until the synchronizers have filled.
+section 2.5). In release 1.0 the code 255 is an ordinary threshold.
+
+Bits not listed read as 0 and are ignored on a write, and CONTROL reads
+as 0. Status bits reach the fabric through synchronizers and lag the
+pixel domain by up to three clk_fab cycles. After a fabric reset they
+read BUSY = 1 and PIX_RESET = 1 until the synchronizers have filled.
 
 3. Responses
 ============
 
 Table 3 gives every response. ERROR is the two-cycle AHB-Lite response.
 
-======================================  ===============================  ========
-Access                                  Condition                        Response
-======================================  ===============================  ========
-Write PITCH                             Pq outside 4096 to 130560        ERROR
-Write PITCH or COEF                     BUSY reads 1                     ERROR
-Write PITCH                             otherwise                        OKAY, one wait
-Write COEF                              otherwise                        OKAY, zero wait
-Read PITCH, COEF, STATUS, INFO          always                           OKAY, zero wait
-Write STATUS or INFO                    always                           ERROR
-Write CONTROL with APPLY = 1            accepted by the pixel domain     OKAY
-Write CONTROL with APPLY = 1            refused, in reset or time-out    ERROR
-Write CONTROL with APPLY = 0            always                           OKAY, one wait
-Read or write MAP                       accepted by the pixel domain     OKAY
-Read or write MAP                       refused, in reset or time-out    ERROR
-======================================  ===============================  ========
+========================================  ===============================  ========
+Access                                    Condition                        Response
+========================================  ===============================  ========
+Write PITCH                               Pq outside 4096 to 130560        ERROR
+Write PITCH or COEF                       BUSY reads 1                     ERROR
+Write PITCH                               otherwise                        OKAY, one wait
+Write COEF                                otherwise                        OKAY, zero wait
+Read CONTROL, PITCH, COEF, STATUS, INFO   always                           OKAY, zero wait
+Write STATUS or INFO                      always                           ERROR
+Write CONTROL with APPLY = 1              accepted by the pixel domain     OKAY
+Write CONTROL with APPLY = 1              refused, in reset or time-out    ERROR
+Write CONTROL with APPLY = 0              always                           OKAY, one wait
+Read or write MAP                         accepted by the pixel domain     OKAY
+Read or write MAP                         refused, in reset or time-out    ERROR
+========================================  ===============================  ========
 
 An apply or a map access holds hreadyout low while it crosses to the
-pixel domain and back, typically 8 to 12 clk_fab cycles. The pixel
-domain refuses it while a run is in START, RUN or DRAIN. The fabric ends
-it with ERROR at once while PIX_RESET reads 1, and after 256 clk_fab
-cycles without an acknowledge. After a time-out every apply and map
-access ends with ERROR at once (within three wait states) until the
-fabric's PIX_RESET status has been 1, that is until a pixel reset, because a
-pixel clock that restarts without a reset could still answer the old
-request. A refused map write changes no entry, and a refused apply
-leaves the applied configuration as it was.
+pixel domain and back, 8 to 10 clk_fab cycles for an apply and 12 to 15
+for a map access. The pixel
+domain refuses it while a run is in START, RUN or DRAIN. A request that
+no acknowledge answers times out with 258 wait states followed by the
+two-cycle ERROR.
+
+The fabric ends an apply or a map access with ERROR at once (within
+three wait states) in these cases:
+
+- While PIX_RESET reads 1.
+- After a fabric reset, until the pixel domain has finished or dropped
+  any request that it still holds from before the reset. With clk_pix
+  running this ends as PIX_RESET returns to 0 after the reset, and with
+  clk_pix stopped it ends within the time of one map access after
+  clk_pix runs again.
+- After a time-out, until the fabric has seen PIX_RESET at 1, which it
+  does after a pixel reset and after a fabric reset.
+
+A refused map write changes no entry, and a refused apply leaves the
+applied configuration as it was. A time-out cancels only a request that
+the pixel domain had not committed (Compare engine specification,
+section 6.4). A map write or apply that it had committed before clk_pix
+stopped is carried out when clk_pix restarts, with or without a fabric
+reset in between, although its response was ERROR.
 
 PITCH and CONTROL writes take one wait state, because the range check
 and the APPLY bit need the write data of the data phase and hresp is
@@ -147,15 +168,26 @@ Configuration write during a run               ERROR once BUSY reads 1. A write 
                                                only the fabric register, never the running
                                                configuration.
 Map access or apply during a pixel reset       ERROR, and nothing changes.
-Pixel reset during a map write                 ERROR. The entry holds either its old or its new
-                                               value (a write committed just before the reset
-                                               stays), and no other entry changes.
-Fabric reset during a handshake                The request is cancelled unless it was committed. A
-                                               committed apply or map write stays.
+Pixel reset during a map access or apply       A request that the pixel domain had already
+                                               answered ends OKAY and has been carried out, even
+                                               with rst_pix_n asserted up to about four clk_fab
+                                               cycles before its response ends, because the
+                                               acknowledge is already crossing. Any other ends
+                                               with ERROR. A map entry holds either its old or its
+                                               new value (a write committed before the reset
+                                               stays), and no other entry changes. The reset
+                                               clears CONFIGURED in either case.
+Fabric reset during a handshake                The request is cancelled unless it was committed,
+                                               that is unless its request level was still high at
+                                               the clk_pix edge that captured it (Compare engine
+                                               specification, section 6.4). A committed apply or
+                                               map write is carried out, also when clk_pix stops
+                                               before it is done and restarts later.
 FIFO full against new hits                     Never happens: pix_in_ready falls first (credit).
-run_enable falling with input in flight        Words accepted up to the edge at which run_enable is
-                                               seen low are processed. The run drains, then
-                                               run_busy falls.
+run_enable falling with input in flight        Every word accepted up to and including the first
+                                               cycle of DRAIN, the cycle after the edge at which
+                                               run_enable is seen low, is processed. The run
+                                               drains, then run_busy falls.
 Pixel reset during a run                       The run ends at once, records in flight are lost,
                                                and the engine must be applied again.
 Fabric reset during a run                      The run continues on its applied configuration.

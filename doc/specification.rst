@@ -23,8 +23,8 @@ interpolation coefficients and the region map.
 
 The block is implemented flat as one level, ``compare_engine``, on IHP
 SG13G2 with 11 SRAM macros. The sustained rate is 4 pixels per cycle
-(510 Mpixel/s). Every record leaves a constant 15 cycles after the pixel
-four pitches ahead enters, at every pitch (section 4).
+(510 Mpixel/s). At full rate every record leaves a constant 15 cycles
+after the pixel four pitches ahead enters, at every pitch (section 4).
 
 The parameter ``TAPS`` sets the interpolation kernel length. It takes
 the even values 2, 4 and 6. The design is built at ``TAPS = 4``.
@@ -318,16 +318,19 @@ State     Behaviour
 IDLE      run_busy low. Leaves for START when run_enable is high, the engine
           is configured and no apply or map request is pending.
 START     Clears the pixel index, the position counter and the warm-up count,
-          and loads the entry-0 threshold register from map entry 0.
-RUN       pix_in_ready follows the input credit. Leaves for DRAIN when
-          run_enable is seen low.
-DRAIN     pix_in_ready low. Waits until no group is in the pipeline and the
-          FIFO and the output register are empty, then returns to IDLE.
+          and loads the entry-0 threshold register from map entry 0. Lasts
+          five cycles and then always enters RUN.
+RUN       pix_in_ready follows the input credit. Leaves for DRAIN at the
+          edge at which run_enable is seen low.
+DRAIN     Waits until no group is in the pipeline and the FIFO and the
+          output register are empty, then returns to IDLE.
 ========  ===================================================================
 
-run_busy is high in START, RUN and DRAIN. pix_in_ready is high only in
-RUN. A word offered while pix_in_ready is still high is accepted and
-processed.
+Only RUN reads run_enable, so a run that has left IDLE always passes
+through RUN. run_busy is high in START, RUN and DRAIN. pix_in_ready is
+registered from the state, so it is high in RUN (from its second cycle,
+while the credit allows) and in the first cycle of DRAIN. A word taken
+at the edge that ends that cycle is processed like every earlier one.
 
 6.3 Input credit
 ----------------
@@ -341,11 +344,25 @@ record can find the FIFO full.
 ---------------------
 
 A map read or write from AHB crosses to the pixel domain, which accepts
-it only while the engine is idle and out of reset. The write or read is
-committed only after the synchronized request has stayed high for two
-more clk_pix edges after its capture, so a fabric reset during the
-handshake cancels it. The entry-0 register is loaded from the SRAM at
-every run start, so a map written after apply is always used.
+it only while the engine is idle and out of reset. The entry-0 register
+is loaded from the SRAM at every run start, so a map written after apply
+is always used.
+
+Map accesses and applies share one handshake. The pixel domain captures
+a request on the second clk_pix edge at which it sees the synchronized
+request high, and commits it two clk_pix edges later if the synchronized
+request is still high. The synchronizer has two stages, so a request
+whose level is still high at the capturing edge is committed. It is
+carried out even if the fabric drops it afterwards (by a fabric reset or
+a time-out), and if clk_pix stops in between, it is carried out when
+clk_pix restarts. A request that the fabric drops before the capturing
+edge changes nothing.
+
+The pixel side holds the handshake's busy level high while it has a
+request, until it has finished or dropped it. The level is synchronized
+into clk_fab, where it resets to 1. The fabric raises a new request
+only when it sees neither the acknowledge nor the busy level of an
+earlier one, so no request can take an earlier request's answer.
 
 7. Clocks, resets and modes
 ===========================
@@ -371,14 +388,21 @@ including the fall of scan_en before a capture edge.
 ----------
 
 Each domain has its own reset, rst_pix_n and rst_fab_n, asserted low.
-Each must be held for at least 8 clk_fab cycles (80 ns), which covers its
-own synchronizer, the other domain's view of it and every handshake.
+Each must be held for at least 8 clk_fab cycles, which covers its own
+synchronizer, the other domain's view of it and every handshake. That is
+80 ns in func mode and 320 ns in shift mode, where clk_fab runs at
+25 MHz. Test mode bypasses only the reset synchronizers, and the status
+and handshake synchronizers still need those cycles, so the rule counts
+clk_fab cycles in both modes. At power-up clk_pix must give at least three
+rising edges while rst_pix_n is low. A pixel reset with clk_pix stopped
+leaves the map SRAM's drive registers as they were.
 
 - rst_pix_n is asserted asynchronously and released through a two-stage
   synchronizer in clk_pix. The map SRAM's drive registers and the
   control that feeds them take a second copy whose assertion is
   synchronized as well, so a reset never reaches their inputs part-way
-  through an access. In test mode both synchronizers are bypassed.
+  through an access. These registers clear synchronously on that copy.
+  In test mode both synchronizers are bypassed.
 - rst_fab_n is asserted asynchronously and released synchronously to
   clk_fab by the fabric's reset controller, so the AHB target takes a
   transfer in the first cycle after the release.
@@ -394,33 +418,38 @@ rst_pix_n   Clears the pixel domain, empties the FIFO, drops pix_in_ready,
             apply end with ERROR while the pixel domain is in reset.
 rst_fab_n   Clears the register file and the AHB target. A run in progress
             continues on its applied configuration. A request in its
-            handshake is cancelled unless already committed.
+            handshake is carried out if the pixel domain had committed it
+            (section 6.4) and is otherwise cancelled. After the release,
+            applies and map accesses end with ERROR until the fabric has seen
+            the handshake's busy level low, which with clk_pix running happens
+            as PIX_RESET returns to 0.
 ==========  ====================================================================
 
 The crossing holding registers (the captured and the applied
-configuration, map address, write data and read data) have no reset. The SRAM drive registers are
-cleared synchronously. The synchronized busy status resets to 1 on the
-fabric side.
+configuration, map address, write data and read data) have no reset.
+On the fabric side the synchronized BUSY and PIX_RESET status and the
+handshake's busy level reset to 1.
 
 7.3 Crossings
 -------------
 
 Table 9 lists every crossing.
 
-========================  ===========  ==============================================
-Crossing                  Direction    Scheme
-========================  ===========  ==============================================
-Apply request             fab to pix   Two-stage synchronizer, four-phase handshake
-Map request               fab to pix   Two-stage synchronizer, four-phase handshake
-Configuration, map data   fab to pix   Qualified by the synchronized request
-Acknowledge               pix to fab   Two-stage synchronizer
-Accepted bit, read data   pix to fab   Qualified by the synchronized acknowledge
-Busy, configured, reset   pix to fab   Two-stage synchronizers
-========================  ===========  ==============================================
+==============================  ==========  ==============================================
+Crossing                        Direction   Scheme
+==============================  ==========  ==============================================
+Apply request                   fab to pix  Two-stage synchronizer, four-phase handshake
+Map request                     fab to pix  Two-stage synchronizer, four-phase handshake
+Configuration, map data         fab to pix  Qualified by the synchronized request
+Handshake acknowledge, busy     pix to fab  Two-stage synchronizers
+Accepted bit, read data         pix to fab  Qualified by the synchronized acknowledge
+Status busy, configured, reset  pix to fab  Two-stage synchronizers
+==============================  ==========  ==============================================
 
 Each crossing path is bounded by set_max_delay at one clk_pix period
-(7.843 ns). A request that no acknowledge answers within 256 clk_fab
-cycles ends with ERROR, so the bus never hangs on a stopped pixel clock.
+(7.843 ns). A request that no acknowledge answers times out with ERROR
+(Compare engine interface, section 3), so the bus never hangs on a
+stopped pixel clock.
 
 8. Memories
 ===========
@@ -672,8 +701,10 @@ chip keeps the base's masks below Metal1, with release 1.4's limits.
 Release 1.6 is a new layout of release 1.5's function, from synthesis
 on, in release 1.4's floorplan and release 1.5's outline and pins, with
 the clock gating of section 10.3 to draw at most 53.6 mW on the
-workload run, 15% less than release 1.5. Table 14 gives the builds
-beside release 1.1.
+workload run, 15% less than release 1.5. Release 1.7 is release 1.6
+with the handshake of section 6.4, laid out anew by release 1.6's flow
+and settings in the same floorplan, outline and pins, with release
+1.6's limits. Table 14 gives the builds beside release 1.1.
 
 .. list-table:: Table 14. Builds of the standard grade
    :header-rows: 1
@@ -684,12 +715,14 @@ beside release 1.1.
      - Spare-cell base (release 1.4)
      - Metal-only ECO (release 1.5)
      - Low-power respin (release 1.6)
+     - Handshake mend (release 1.7)
    * - Die
      - 2504.64 x 1568.70 um, 3,929,029 um2
      - 2504.64 x 1409.94 um, 3,531,392 um2 (389,637 um2 less)
      - release 1.3's, frozen
      - release 1.4's, frozen
      - release 1.5's outline, frozen
+     - release 1.6's outline, frozen
    * - Core, starting utilization
      - 2473.92 x 1538.46 um, 0.62
      - 2473.92 x 1379.70 um, 0.690
@@ -697,8 +730,10 @@ beside release 1.1.
      - release 1.4's core and placement, frozen
      - release 1.4's core; 0.67 start from the respin's own synthesized
        area, 0.708 as placed (run low_power_03)
+     - release 1.4's core and release 1.6's start of 0.67
    * - Aspect ratio (width to height)
      - 1.597
+     - 1.776
      - 1.776
      - 1.776
      - 1.776
@@ -714,17 +749,21 @@ beside release 1.1.
      - release 1.5's names, sides, order and places, frozen, with
        release 1.4's pin cells; LEF equal to release 1.5's but for
        antenna figures
+     - release 1.6's, frozen, with release 1.4's pin cells; LEF equal
+       to release 1.6's but for antenna figures
    * - Macros
      - release 1.0's floorplan
      - the derivative's (memory plan, section 4)
      - release 1.3's places
      - release 1.4's places
      - release 1.4's places and orientations
+     - release 1.4's places and orientations
    * - Supply straps
      - TopMetal1 at the chip's TopMetal2 pitch
      - the same
      - the same
      - the same, with TopMetal1 and TopVia1 frozen
+     - release 1.4's grid
      - release 1.4's grid
    * - Spare cells
      - none
@@ -736,12 +775,14 @@ beside release 1.1.
        bad_pixel_01)
      - release 1.4's 64 islands at their places, every spare unused:
        the bad-pixel term is synthesized with the rest of the logic
+     - release 1.4's 64 islands at their places, every spare unused
    * - Sign-off configuration
      - signoff/compare_engine_care_mask.toml
      - signoff/compare_engine_compact.toml
      - signoff/compare_engine_spare.toml
      - signoff/compare_engine_bad_pixel.toml
      - signoff/compare_engine_low_power.toml
+     - signoff/compare_engine_handshake.toml
    * - Locked limits
      - signoff/compare_engine.limits.toml
      - signoff/compare_engine_compact.limits.toml
@@ -750,18 +791,21 @@ beside release 1.1.
      - signoff/compare_engine_spare.limits.toml (release 1.4's)
      - signoff/compare_engine_low_power.limits.toml (release 1.4's,
        with the power goal, the run's length and the setup slack floor)
+     - signoff/compare_engine_low_power.limits.toml (release 1.6's)
    * - Build folder, flow variant
      - build/care_mask, care_mask
      - build/compact, compact
      - build/spare, spare
      - build/bad_pixel, bad_pixel
      - build/low_power, low_power
+     - build/handshake, handshake
    * - Make targets (layout, sign-off)
      - eco, signoff-eco
      - compact-final, signoff-compact
      - spare-final, signoff-spare
      - bad-layout, signoff-bad
      - lp-final, signoff-lp
+     - hs-final, signoff-hs
 
 The derivative's flow, settings and checks are its own
 (compact/compact.mk, flow/config_compact.mk); run records are in
