@@ -346,35 +346,34 @@ power-sources: $(RESULTS)/6_final.odb
 	python3 flow/power_sources.py $(RESULTS)/6_final.def signoff/compare_engine_power.toml
 
 # Continuous integration. Release 1.0's layout, the ECO of release 1.1
-# (eco/eco.mk), the spare-cell base (spare/spare.mk) and release 1.5's
-# patched copy and its synthesis come first, since the later layouts
-# read their routed DEFs and two lanes read the copy. Four lanes then run
-# side by side, each a make of its own, with the layouts at their pinned
-# NUM_CORES and each sign-off run at CI_SIGNOFF_CORES: the function
-# levels of releases 1.0, 1.1 and 1.5 with the patched benches on the
-# earlier RTL; release 1.0's placed and routed checks and the ECO's
-# equivalence; the base's early and routed sign-off runs and its
-# equivalence; and the metal-only ECO of release 1.5 (eco/bad_pixel.mk)
-# from its patched copy to GDS with its DEF and mask compares, early and
-# routed sign-off runs with the frozen base and the goals, and its
-# equivalence; and the low-power respin of release 1.6
-# (lowpower/low_power.mk) from its patched copy through synthesis,
-# layout and detailed routing, with its floorplan compare, early and
-# routed sign-off runs and its equivalence with the RTL. The lanes run
-# their sign-off at four threads each. The release hashes of 1.0, 1.1,
-# 1.4 and 1.5 are checked last. The speed grade and the compact
-# derivative (releases 1.2 and 1.3) are built and signed off by make
-# signoff alone.
+# (eco/eco.mk), the spare-cell base (spare/spare.mk) and the patched
+# copies of releases 1.6 and 1.7 come first, since the later layouts
+# read their routed DEFs and two lanes read the copies. Four lanes then run
+# side by side, each a make of its own, with the layouts at their
+# pinned NUM_CORES and each sign-off run at CI_SIGNOFF_CORES: the
+# function levels of releases 1.0, 1.1, 1.5 and 1.7 with the patched
+# benches on the earlier RTL; release 1.0's placed and routed checks and
+# the ECO's equivalence; the base's early and routed sign-off runs and
+# its equivalence; and release 1.7 (handshake/handshake.mk), laid out
+# after release 1.6, whose boundary it keeps, with its floorplan
+# compare, early and routed sign-off runs and its equivalence. The
+# release hashes of 1.0, 1.1, 1.4, 1.6 and 1.7 are checked last. The
+# speed grade and the compact derivative (releases 1.2 and 1.3) are
+# built and signed off by make signoff alone. Release 1.5's metal-only
+# ECO stage (eco/bad_pixel.mk), which release 1.7 does not need, and the
+# sign-off of releases 1.5 and 1.6, which reads its layout, are in
+# neither.
 CI_SIGNOFF_CORES = 4
 CI_LANE = $(MAKE) -j1 --no-print-directory SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 ci:
-	$(CI_LANE) model-test final eco-cases eco-model-test eco-layout spare-final bad-copy bad-synth
-	$(MAKE) --no-print-directory -j5 ci-lane-function ci-lane-release ci-lane-spare ci-lane-bad ci-lane-lp
-	$(CI_LANE) check-release check-release-1-1 check-release-1-4 check-release-1-5
+	$(CI_LANE) model-test final eco-cases eco-model-test eco-layout spare-final lp-copy hs-copy
+	$(MAKE) --no-print-directory -j4 ci-lane-function ci-lane-release ci-lane-spare ci-lane-hs
+	$(CI_LANE) check-release check-release-1-1 check-release-1-4 check-release-1-6 check-release-1-7
 
 ci-lane-function:
-	$(CI_LANE) function eco-function eco-bench-released bad-cases bad-model-test bad-bench-released
+	$(CI_LANE) function eco-function eco-bench-released bad-cases bad-model-test bad-bench-released \
+	  hs-function hs-bench-released
 
 ci-lane-release:
 	$(CI_LANE) check check-slack check-clocks views check-views check-netlists early routed equiv scan-sim x-sim \
@@ -383,19 +382,16 @@ ci-lane-release:
 ci-lane-spare:
 	$(CI_LANE) spare-check-pin-table spare-check spare-early spare-routed spare-equiv
 
-ci-lane-bad:
-	$(CI_LANE) bad-layout bad-check-def bad-check-goals bad-check-gds bad-early bad-routed bad-equiv
+ci-lane-hs:
+	$(CI_LANE) lp-final hs-final hs-check-floorplan hs-early hs-routed hs-equiv
 
-ci-lane-lp:
-	$(CI_LANE) lp-final lp-check-floorplan lp-early lp-routed lp-equiv
-
-.PHONY: ci-lane-function ci-lane-release ci-lane-spare ci-lane-bad ci-lane-lp
+.PHONY: ci-lane-function ci-lane-release ci-lane-spare ci-lane-hs
 
 # Every level from a clean checkout to GDS, then the whole sign-off and
 # the project's own checks, for release 1.0, the ECO of 1.1, the speed
-# grade, the compact derivative, the spare-cell base, the metal-only
-# ECO of release 1.5 and the low-power respin of release 1.6
-signoff: signoff-release signoff-eco signoff-grade signoff-compact signoff-spare signoff-bad signoff-lp
+# grade, the compact derivative, the spare-cell base and the handshake
+# mend of release 1.7
+signoff: signoff-release signoff-eco signoff-grade signoff-compact signoff-spare signoff-hs
 
 signoff-release: final check check-clocks views check-views check-netlists scan-sim x-sim equiv check-release
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/compare_engine
