@@ -622,7 +622,7 @@ diff -ruN a/tb/compare_engine_tb.sv b/tb/compare_engine_tb.sv
      load_slot(0, "map_frac");
      for (int e = 0; e < 512; e++) values[e] = slot_config[0][512 + e] ^ $urandom;
      write_map_entries(0, 512, values);
-@@ -2143,6 +2555,15 @@
+@@ -2143,6 +2555,16 @@
        sweep_map(kind, 1);
        sweep_map(kind, 0);
      end
@@ -635,10 +635,11 @@ diff -ruN a/tb/compare_engine_tb.sv b/tb/compare_engine_tb.sv
 +    stopped_sweep(0, 1);
 +    setup_case(0);
 +    run_case(0, VALID_FULL, READY_HIGH, 1, "run after the stopped map reads");
++    print_latency_figure();
    endtask
  
    // ==================================================================
-@@ -2392,6 +2813,9 @@
+@@ -2392,6 +2814,9 @@
      reference_taps = 8;
      coef_slots     = 8;
      for (int e = 0; e < 512; e++) map_known[e] = 0;
@@ -648,7 +649,7 @@ diff -ruN a/tb/compare_engine_tb.sv b/tb/compare_engine_tb.sv
  
      // plusargs
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -2437,6 +2861,7 @@
+@@ -2437,6 +2862,7 @@
      settle_pix(20);
      if (!fail_now) begin
        print_case_latency();
