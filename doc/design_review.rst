@@ -834,3 +834,88 @@ and the clock check with every gated register counted. The tree counts
 show more drivers and levels than release 1.5's (P5), and the probes
 show two enable terms that the bench does not hold (P3); both are open
 items of release 1.6.
+
+12. Handshake mend
+==================
+
+Release 1.7 mends the apply and map-access handshake, which answered a
+request with the result of an earlier one after a fabric reset had cut
+that earlier request while clk_pix was stopped (Compare engine
+interface, section 4, Table 4; specification, section 6.4). Table 12
+gives the cases that were worked through the handshake of release 1.6
+and through the mend, step by step in clk_fab and clk_pix edges, each
+with the fix and what covers it. Every other crossing of the
+specification's Table 9 was read for the same gap: the status bits are
+levels that nothing answers, and the resets have no handshake.
+
+.. list-table:: Table 12. Cases worked through the handshake
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - clk_pix stops after the pixel side has taken a map read of entry
+       a. A fabric reset drops the request level on the fabric side
+       alone, the acknowledge copy falls two cycles after the release,
+       and a read of entry b raises the level at once. When clk_pix
+       restarts, the synchronizer still shows the level high, the
+       pixel side finishes a, and its acknowledge answers b with entry
+       a's value. A write or an apply as b ends OKAY and is never
+       carried out.
+     - High
+     - The pixel side keeps a busy register, synchronized into clk_fab
+       with a reset value of 1. A request is raised only when neither
+       the acknowledge nor the busy level is seen, and after a fabric
+       reset every request ends with ERROR until the busy level has
+       read low.
+     - The bench's handshake cases (run reset_map), which fail on
+       release 1.6's RTL (make hs-bench-released) and pass on release
+       1.7's.
+   * - H2
+     - As H1, with the time-out of request a before the fabric reset.
+       The fabric reset clears the lockout (stalled, and PIX_RESET
+       reads 1 from its reset value), so the lockout guards nothing.
+     - High
+     - The refusal after a fabric reset of H1 takes over from the
+       lockout. The lockout itself is kept, and the interface says
+       that a pixel or a fabric reset ends it.
+     - The same cases with a time-out of request a.
+   * - H3
+     - clk_pix stops while the pixel side holds an apply that it has
+       captured. After a fabric reset, a new apply would load the
+       configuration copy, which the pixel side reads at the commit, so
+       the old request would apply the new words or a mix of old and
+       new bits if clk_pix restarts as they load.
+     - High
+     - The refusal after a fabric reset keeps every held word as it is
+       until the pixel side is idle.
+     - Argued from the RTL. The bench cases take a map read as the
+       first request (see the release notes for what they leave out).
+   * - H4
+     - clk_pix stops on the edge at which the second synchronizer stage
+       rises, before the pixel side captures. The busy register still
+       reads 0, so after a fabric reset the fabric issues a new request,
+       and if clk_pix restarts as its words load, the capture samples
+       them while they change.
+     - Medium
+     - The capture waits for a second edge that sees the request (the
+       busy register). A capture that samples changing words then needs
+       the words to load after the first edge after the restart, so the
+       stage behind it sees the level low and the request is dropped
+       two edges later, before the words are used.
+     - Argued from the RTL edge by edge. The bench runs without delays
+       and cannot place a restart within a setup window.
+   * - H5
+     - The second edge in H4 adds one clk_pix cycle to every apply and
+       map access, and the workload run holds 512 map writes against a
+       bound on its length.
+     - Low
+     - None needed. The bench gives 12 to 15 wait states for a map
+       access (release 1.6: 12 to 14) and 8 to 10 for an apply (8 to
+       9), and the workload run grew by one clk_pix cycle to 12,699.
+     - Sign-off's goal on workload_ns and the bench's wait-state
+       figures in the run record.

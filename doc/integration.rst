@@ -1058,3 +1058,36 @@ at release 1.6's power is given in Table 18 with release 1.5's.
 The workload run lasts 99,607 ns in both releases, and the phase times
 of the respin's RTL run equal release 1.5's (make lp-phases-respin), so
 the handshakes keep their timing and the figure is an energy saving.
+
+14. Handshake mend (release 1.7)
+================================
+
+Release 1.7 is release 1.6 with the apply and map-access handshake
+mended (Compare engine specification, section 6.4), laid out anew by
+release 1.6's flow in the same floorplan. Figures in this section come
+from run handshake_01.
+
+Software. After a fabric reset, an apply or map access ends with ERROR
+at once while the pixel domain still holds a request from before the
+reset, which happens only when clk_pix was stopped during that request
+(section 8). Software that resets the fabric while the pixel clock may
+be stopped repeats a refused request once the pixel clock runs. An
+apply takes 8 to 10 wait states and a map access 12 to 15, one more at
+most than in release 1.6.
+
+Boundary. The outline, the pins, their order and places, and the pin
+cells are release 1.6's, and sign-off's frozen check holds them against
+release 1.6's routed DEF. The LEF equals release 1.6's but for the
+antenna figures of its pins (503 lines, make hs-same-lef), so the
+chip's antenna check must be run again with release 1.7's LEF. Every
+mask changes.
+
+Timing views. The Liberty views by mode and corner are in
+views/handshake/. The registers of clk_pix are reached 2.042 to 2.386
+ns after the pin (release 1.6: 1.924 to 2.275 ns) and those of clk_fab
+1.295 to 1.478 ns (1.317 to 1.499 ns) at the slow corner, so the chip
+must time the block with release 1.7's views.
+
+Scan. The 16 chains keep their pins and clocks and hold 9,434 flops,
+four more than release 1.6's, stitched again by location. The chip's
+scan patterns must be generated from release 1.7's netlist.

@@ -455,3 +455,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,454,206 (72.4%)
      - release_1_6.rst
+   * - handshake_01
+     - 1457e7e
+     - Release 1.7 to GDS, power 33.06 mW, every own check passed; whole sign-off passed all but the record
+     - +0.306 (sign-off)
+     - 0.0
+     - +0.082 (sign-off)
+     - 10
+     - 0
+     - 1,452,282 (72.4%)
+     - handshake_01.rst
