@@ -79,6 +79,22 @@ compare_engine_compact,setup_slack_ns,0.3862
 compare_engine_compact,synth_cells,82942
 compare_engine_compact,timed_endpoints,50977
 compare_engine_compact,wire_length_um,4.95278e+06
+compare_engine_handshake,bench_latency_cycles,15
+compare_engine_handshake,bench_pixels_per_cycle,4
+compare_engine_handshake,cell_area_um2,1.45228e+06
+compare_engine_handshake,core_area_um2,3.41327e+06
+compare_engine_handshake,die_area_um2,3.53139e+06
+compare_engine_handshake,excepted_endpoints,1680
+compare_engine_handshake,exceptions,13
+compare_engine_handshake,hold_slack_ns,0.08154
+compare_engine_handshake,latency_spread_cycles,0
+compare_engine_handshake,max_delays_ns,7.843
+compare_engine_handshake,period_ns,7.843
+compare_engine_handshake,power_mw,33.0648
+compare_engine_handshake,setup_slack_ns,0.305572
+compare_engine_handshake,synth_cells,76798
+compare_engine_handshake,timed_endpoints,51282
+compare_engine_handshake,wire_length_um,4.75996e+06
 compare_engine_low_power,bench_latency_cycles,15
 compare_engine_low_power,bench_pixels_per_cycle,4
 compare_engine_low_power,cell_area_um2,1.45421e+06
