@@ -67,6 +67,8 @@ Each item gives its reason and the run that shows it.
 - The benches that hold cand_ready low (random, backpressure) time no
   latency, and the run reset_map finishes no case
   (runs/latency_by_pitch.rst).
+- A fabric reset that cuts an apply or map access while clk_pix is
+  stopped lets the next request take its answer (mended in release 1.7).
 
 2. Release 1.1
 ==============
@@ -144,6 +146,8 @@ The open items of the ECO are recorded in runs/eco_01.rst.
   and its equivalence. It leaves out the ECO's views and their check,
   its scan and four-state simulations and its whole sign-off, which
   make signoff runs.
+- A fabric reset that cuts an apply or map access while clk_pix is
+  stopped lets the next request take its answer (mended in release 1.7).
 
 3. Release 1.2, speed grade 140 MHz
 ===================================
@@ -222,6 +226,8 @@ The open items of the grade come from runs grade_01 to grade_05.
 - The pins' antenna figures changed on 223 of 228 pins. The chip's
   antenna check has not been run with the grade's LEF (integration
   notes, section 9).
+- A fabric reset that cuts an apply or map access while clk_pix is
+  stopped lets the next request take its answer (mended in release 1.7).
 
 4. Release 1.3, compact derivative
 ==================================
@@ -329,6 +335,8 @@ compact_10 and from the release record.
   the decks without extra and density rules, the SRAMs as black boxes
   in LVS, the TopMetal2 pitch assumption and the limits of the Liberty
   views.
+- A fabric reset that cuts an apply or map access while clk_pix is
+  stopped lets the next request take its answer (mended in release 1.7).
 
 5. Release 1.4, spare-cell base
 ===============================
@@ -436,6 +444,8 @@ and nothing open (runs/release_1_4.rst).
   runs and whole sign-off run only in make signoff.
 - Release 1.3's open items stand for the base too, but for the
   antenna ratios of its inputs and the Liberty views' reset arcs.
+- A fabric reset that cuts an apply or map access while clk_pix is
+  stopped lets the next request take its answer (mended in release 1.7).
 
 6. Release 1.5, metal-only ECO
 ==============================
@@ -549,6 +559,8 @@ on commit 6fe527c.
 - CI no longer builds releases 1.2 and 1.3 (.ci/run passed in 1,160 s on
   a clean clone of commit bbe4cf0, run alone); make signoff builds, checks
   and signs off all six releases.
+- A fabric reset that cuts an apply or map access while clk_pix is
+  stopped lets the next request take its answer (mended in release 1.7).
 
 7. Release 1.6, low-power respin
 ================================
@@ -564,8 +576,9 @@ and a third patch (eco/low_power.patch) that adds 83 clock gates: bank
 gates on the registers that hold in most cycles and a group gate in
 each line segment and in the region map (specification, section 10.3).
 After routing, the repair stage downsizes cells on paths with slack to
-a setup margin of 0.25 ns on the extracted parasitics, then repairs
-hold in function and in shift mode.
+a setup margin of 0.40 ns on the extracted parasitics, then repairs
+hold in function and in shift mode while keeping 0.20 ns of setup
+margin.
 
 The layout keeps release 1.4's floorplan (die, rows, macros, pin cells,
 spare islands and supply grid, compared by make lp-check-floorplan) and
@@ -669,3 +682,94 @@ netlist, SPEF and SDC.
 - Release 1.5's open items that concern the base stand: decks without
   the kit's extra and density rules, SRAMs as black boxes in LVS, the
   assumed pitch of the chip's TopMetal2 straps.
+- A fabric reset that cuts an apply or map access while clk_pix is
+  stopped lets the next request take its answer (mended in release 1.7).
+
+8. Release 1.7, handshake mend
+==============================
+
+8.1 Design
+----------
+
+Release 1.7 is release 1.6 with the apply and map-access handshake
+mended (specification, section 6.4; design review, section 12). In
+release 1.6 and every earlier release, a fabric reset that cut a
+request while clk_pix was stopped left that request in the pixel
+domain, and the next request took its answer: a map read returned
+another entry, and a map write or an apply ended OKAY without being
+carried out. A fourth patch (eco/handshake.patch) changes config_sync
+alone. The pixel side keeps a busy level, synchronized into clk_fab
+with a reset value of 1. The fabric raises a request only when it sees
+neither the acknowledge nor the busy level, and after a fabric reset
+it ends every request with ERROR until the busy level has read low.
+The pixel side captures a request on the second edge that sees it. The
+patch also adds 72 cases to the bench's reset_map run, which fail on
+release 1.6's RTL (make hs-bench-released).
+
+The layout is new, from synthesis on, by release 1.6's flow and
+settings in release 1.4's floorplan and release 1.6's outline, pins and
+pin order (make hs-final, flow variant handshake, copy in
+build/handshake). A change on release 1.6's routed database was not
+chosen, because the mend adds four registers in both clock domains,
+two of them a synchronizer pair, and changes the enables of a clock
+gate and of the fabric's state machine, while the flow takes under
+three minutes from synthesis to GDS and gives a layout that sign-off
+judges whole. Every mask changes, as from release 1.5 to 1.6. The
+sign-off configuration, signoff/compare_engine_handshake.toml, includes
+release 1.6's locked limits unchanged, holds release 1.6's routed DEF
+as [frozen] and gives the handshake crossings their own reasons. make
+signoff-hs signs it off.
+
+8.2 Status
+----------
+
+Release 1.7 is commit 376bd15. Its layout is that of run handshake_01
+(runs/handshake_01.rst), which draws 33.06 mW on the workload run with
+setup slack of +0.306 ns and hold slack of +0.082 ns at sign-off, and
+whose run is one clk_pix cycle longer than release 1.6's (99,614.879
+ns). On a clean clone of commit 62faab6 with an empty build folder and
+an empty HOME, .ci/run passed in 1,673 s and rebuilt the layout with the
+hashes of handshake/release_1_7.sha256, make signoff-hs's own checks
+passed, and signoff run --record ended with SIGNOFF PASS and wrote
+release 1.7's rows of runs/signoff.csv. signoff run --release on that
+build, moved to commit 376bd15, ended with SIGNOFF PASS and nothing open
+(runs/release_1_7.rst).
+
+The hand-off views are the LEF and the Liberty files by mode and
+corner in views/handshake/. make hs-views rebuilds them with the GDS,
+netlist, SPEF and SDC.
+
+8.3 Open items
+--------------
+
+- The bench's cases take a map read as the first request. A cut apply
+  or map write as the first request and a restart of clk_pix within a
+  setup window are argued from the RTL (design review, section 12, H3
+  and H4), not simulated.
+- Most second requests of the cases end with ERROR at once, so the
+  path in which the second request gives its own result ran for a few
+  reads and applies per run and never for a write.
+- make ci and make signoff no longer build release 1.5's metal-only ECO
+  stage (eco/bad_pixel.mk, eco/bad_pixel_checks.mk,
+  eco/bad_pixel_picture.mk and the flow's eco_bad_pixel.tcl,
+  eco_held_route.tcl, eco_splice.py and eco_def_compare.py), which
+  release 1.7 does not need, nor sign off releases 1.5 and 1.6, whose
+  sign-off reads release 1.5's layout. These stay in the tree and run
+  at commit e975084, whose make signoff rebuilds and signs off releases
+  1.0 to 1.6.
+- The chip's antenna check has not been run with release 1.7's LEF,
+  whose antenna figures differ from release 1.6's on 503 lines.
+- Release 1.6's open items on its design stand for release 1.7: the
+  tree's levels and drivers (not counted again for release 1.7), the
+  hold chains, the third patch's assertions run only in make
+  hs-assert-sim, the two enable terms that the bench does not hold (the
+  probes were not run again), the four surviving mutants (the same
+  four, 26 of 30 caught), the delay cells on the pixel reset's trunk
+  (not read again for release 1.7), cand_data between records, and the
+  first global route's 10 edges over by one track. CI was timed alone for release 1.7, and --record
+  ran on the clean build.
+- make signoff was not run whole on the clean build, so releases 1.0 to
+  1.4 were not signed off again with release 1.7. CI rebuilt their
+  layouts with their hashes, and the crossings check passed on the
+  configurations of releases 1.0, 1.1, 1.4 and 1.6 after their
+  handshake crossings moved to a file of their own (runs/release_1_7.rst).

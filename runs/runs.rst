@@ -465,3 +465,13 @@ Area is the standard-cell area reported by the flow.
      - 0
      - 1,452,282 (72.4%)
      - handshake_01.rst
+   * - release_1_7
+     - 376bd15
+     - Handshake mend, CI, make signoff-hs's checks and --record on a clean checkout, and release sign-off (PASS)
+     - +0.306 (sign-off)
+     - 0.0
+     - +0.082 (sign-off)
+     - 10
+     - 0
+     - 1,452,282 (72.4%)
+     - release_1_7.rst
