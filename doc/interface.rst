@@ -101,21 +101,21 @@ read BUSY = 1 and PIX_RESET = 1 until the synchronizers have filled.
 
 Table 3 gives every response. ERROR is the two-cycle AHB-Lite response.
 
-========================================  ===============================  ========
-Access                                    Condition                        Response
-========================================  ===============================  ========
-Write PITCH                               Pq outside 4096 to 130560        ERROR
-Write PITCH or COEF                       BUSY reads 1                     ERROR
-Write PITCH                               otherwise                        OKAY, one wait
-Write COEF                                otherwise                        OKAY, zero wait
-Read CONTROL, PITCH, COEF, STATUS, INFO   always                           OKAY, zero wait
-Write STATUS or INFO                      always                           ERROR
-Write CONTROL with APPLY = 1              accepted by the pixel domain     OKAY
-Write CONTROL with APPLY = 1              refused, in reset or time-out    ERROR
-Write CONTROL with APPLY = 0              always                           OKAY, one wait
-Read or write MAP                         accepted by the pixel domain     OKAY
-Read or write MAP                         refused, in reset or time-out    ERROR
-========================================  ===============================  ========
+========================================  ===================================================  ========
+Access                                    Condition                                            Response
+========================================  ===================================================  ========
+Write PITCH                               Pq outside 4096 to 130560                            ERROR
+Write PITCH or COEF                       BUSY reads 1                                         ERROR
+Write PITCH                               otherwise                                            OKAY, one wait
+Write COEF                                otherwise                                            OKAY, zero wait
+Read CONTROL, PITCH, COEF, STATUS, INFO   always                                               OKAY, zero wait
+Write STATUS or INFO                      always                                               ERROR
+Write CONTROL with APPLY = 1              accepted by the pixel domain                         OKAY
+Write CONTROL with APPLY = 1              refused, in reset, after a fabric reset or time-out  ERROR
+Write CONTROL with APPLY = 0              always                                               OKAY, one wait
+Read or write MAP                         accepted by the pixel domain                         OKAY
+Read or write MAP                         refused, in reset, after a fabric reset or time-out  ERROR
+========================================  ===================================================  ========
 
 An apply or a map access holds hreadyout low while it crosses to the
 pixel domain and back, 8 to 10 clk_fab cycles for an apply and 12 to 15
