@@ -771,5 +771,5 @@ netlist, SPEF and SDC.
 - make signoff was not run whole on the clean build, so releases 1.0 to
   1.4 were not signed off again with release 1.7. CI rebuilt their
   layouts with their hashes, and the crossings check passed on the
-  configurations of releases 1.0, 1.1, 1.4 and 1.6 after their
-  handshake crossings moved to a file of their own (runs/release_1_7.rst).
+  configurations of releases 1.0 to 1.6 after their handshake crossings
+  moved to a file of their own (runs/release_1_7.rst).

@@ -84,7 +84,10 @@ clean build's figures with the committed rows of runs/signoff.csv::
 In the same build, ``signoff run --only lock,crossings`` on the
 configurations of releases 1.0, 1.1, 1.4 and 1.6, which now take their
 handshake crossings from signoff/compare_engine_crossings_1_6.toml,
-passed each (crossings 12 of 12).
+passed each (crossings 12 of 12). The same run on the configurations
+of releases 1.2, 1.3 and 1.5 passed in the working build at commit
+1bae791, after make grade-final (release 1.2's hashes checked),
+make compact-final and make bad-synth.
 
 4. Not run
 ==========
@@ -93,7 +96,7 @@ make signoff was not run whole on the clean clone: it would rebuild and
 sign off releases 1.0 to 1.4 as well. CI rebuilt their layouts with
 their hashes and ran the sign-off subsets that it holds for releases
 1.0, 1.1, 1.4 and 1.5, and the crossings check passed on the
-configurations of releases 1.0, 1.1, 1.4 and 1.6 (section 3). Those of
-releases 1.2, 1.3 and 1.5 were not run again after the handshake
-crossings moved to a file of their own (commit f21aaad). The chip's antenna check with release 1.7's LEF and GDS was not
+configurations of releases 1.0 to 1.6 after the handshake crossings
+moved to a file of their own (section 3); their other checks were not
+run again. The chip's antenna check with release 1.7's LEF and GDS was not
 run.
